@@ -1,0 +1,521 @@
+Tagus-PRM interface
+===================
+
+Tagus-PRM matches message headers against posted receives. You post a
+receive with a 60-bit match key, two wildcard flags and a 128-bit buffer
+descriptor. You then present headers with a key and a 16-bit message ID, and
+for every header the block returns exactly one result: a hit with the
+descriptor of the oldest matching receive, which is consumed, or a miss.
+
+This page states what you see at the ports and registers of ``tagus_prm``,
+and of its partition ``prm_part``, in enough detail to build a checker. Every
+figure that a test needs is given here once.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.2 ns (833 MHz). Every port except ``axi_*`` is sampled
+       and driven on its rising edge.
+   * - ``ctl_clk``
+     - in
+     - Control clock, 2.4 ns, divided from ``clk`` outside the block. Each
+       rising edge of ``ctl_clk`` coincides with every second rising edge of
+       ``clk``. The ``axi_*`` ports are sampled and driven on it.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous to ``clk``.
+   * - ``ctl_rst_n``
+     - in
+     - Control reset, active low, asynchronous to ``ctl_clk``.
+
+Each reset input passes through a two-flop synchronizer of its own clock, for
+assertion as well as release. The synchronized reset changes only on a clock
+edge. The core logic is held in reset from the second ``clk`` edge after
+``rst_n`` falls until the second ``clk`` edge after it rises, and likewise
+for the control logic on ``ctl_clk``. Every ready output of a domain is
+forced low by the same synchronized reset flop that resets the domain, so a
+ready output changes only right after a clock edge.
+
+A transfer completes at a rising edge at which both valid and ready are high.
+A transfer that completes before the synchronized reset takes effect is
+discarded by it. No transfer completes while the synchronized reset is
+asserted.
+
+Core reset alone
+   The matcher is emptied: every posted receive, every queued operation and
+   every queued result is discarded, and the block counters return to zero.
+   ``res_valid`` is low during the reset. After release the plane clear
+   (below) runs, and ``hdr_ready`` and ``post_ready`` rise when it ends, 64
+   or more ``clk`` cycles after the synchronized reset is released. The
+   register file keeps its settings, and AXI accesses continue to complete.
+   Status registers read their reset values while the core is in reset.
+
+Control reset alone
+   The register file returns to its reset values and any AXI transaction in
+   progress is dropped without a response, because the master shares this
+   reset. All ``axi_*`` ready and valid outputs are low during the reset.
+   Matching continues unchanged. A flush request that has not yet been
+   acknowledged by the core is dropped. A flush that the core has started
+   runs to completion.
+
+Both reset together
+   Both of the above.
+
+An access in the first cycle after a reset ends (the first cycle in which the
+ready output is high again) is accepted and handled like any other.
+
+Matching
+--------
+
+Keys
+   A key has 60 bits: context in bits 17:0, source rank in bits 35:18 and
+   tag in bits 59:36. The matcher handles the key as ten 6-bit chunks, chunk
+   ``i`` being bits ``6i+5:6i``, so chunks 0 to 2 hold the context, 3 to 5
+   the source rank and 6 to 9 the tag.
+
+Wildcards
+   A receive posted with ``post_src_wild`` set matches any source rank; one
+   posted with ``post_tag_wild`` set matches any tag. The key bits of a
+   wildcarded field are ignored.
+
+Candidates
+   A receive is a candidate for a header when it is live (posted and not yet
+   consumed) and its context equals the header's context, its source rank
+   equals the header's or is wildcarded, and its tag equals the header's or
+   is wildcarded.
+
+Order
+   Posts and headers are ordered by the edge at which they are accepted. When
+   a post and a header are accepted at the same edge, the post is ordered
+   first. A header sees every receive posted before it in this order and no
+   receive posted after it, whatever the timing inside the block.
+
+Outcome
+   A header hits the oldest candidate, in posting order, among the receives
+   posted before it and not consumed by an earlier header. That receive is
+   consumed and is never returned again. If there is no such candidate, the
+   header misses and nothing changes. Results are returned in header order.
+
+Capacity
+   The matcher holds four blocks of ``ENTRIES`` entries each (``ENTRIES`` is
+   given in the CONFIG register; it is 192 to 256, 256 by default). An entry
+   index ``res_index`` is the block number in bits 9:8 above the entry number
+   in bits 7:0.
+
+   Posts fill one block, the filling block, from entry 0 upwards. When it is
+   full, the lowest-numbered empty block becomes the filling block. A full
+   block becomes empty again only when every entry in it has been consumed,
+   and its last consume has been written into the match planes. While the
+   filling block is full and no block is empty, ``post_ready`` is low and
+   headers are still accepted. A single receive that is never matched
+   therefore holds its whole block.
+
+Header interface
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``hdr_valid``
+     - in
+     - A header is offered.
+   * - ``hdr_ready``
+     - out
+     - The header is accepted at an edge where ``hdr_valid`` is also high.
+   * - ``hdr_key[59:0]``
+     - in
+     - Header key.
+   * - ``hdr_msg_id[15:0]``
+     - in
+     - Message ID, returned unchanged with the header's result.
+
+``hdr_ready`` depends on no input in the same cycle. It is low while the core
+is in reset, during the plane clear and a flush, and while the result credits
+are used up. A header takes a result credit when it is accepted and returns it
+when its result leaves on the result port. The block has 16 credits, which
+covers the round trip, so back-to-back headers are accepted every cycle while
+``res_ready`` stays high. An accepted header therefore never waits for
+result space.
+
+Post interface
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``post_valid``
+     - in
+     - A receive is offered.
+   * - ``post_ready``
+     - out
+     - The receive is accepted at an edge where ``post_valid`` is also high.
+   * - ``post_key[59:0]``
+     - in
+     - Match key.
+   * - ``post_src_wild``
+     - in
+     - The receive matches any source rank.
+   * - ``post_tag_wild``
+     - in
+     - The receive matches any tag.
+   * - ``post_desc[127:0]``
+     - in
+     - Buffer descriptor, returned unchanged with the hit that consumes the
+       receive.
+
+``post_ready`` depends on no input in the same cycle. It is high only when an
+entry is reserved for the next post, so an accepted post never stalls the
+headers behind it. It is low while the core is in reset, during the plane
+clear and a flush, and while the filling block is full and no block is empty.
+
+Result interface
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``res_valid``
+     - out
+     - A result is offered.
+   * - ``res_ready``
+     - in
+     - The result is taken at an edge where ``res_valid`` is also high.
+   * - ``res_hit``
+     - out
+     - 1: the header hit a receive. 0: it missed.
+   * - ``res_index[9:0]``
+     - out
+     - Block (bits 9:8) and entry (bits 7:0) of the consumed receive; 0 on a
+       miss.
+   * - ``res_msg_id[15:0]``
+     - out
+     - The header's message ID.
+   * - ``res_desc[127:0]``
+     - out
+     - The consumed receive's descriptor; 0 on a miss.
+
+Every result output comes straight from a flop. A result, once offered, holds
+all its outputs until it is taken. ``res_ready`` low stops only header
+acceptance (through the credits), never posts.
+
+Throughput and latency
+----------------------
+
+The matcher issues one operation per ``clk`` cycle (slot), in acceptance
+order, except that consumes go ahead of waiting posts and headers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Slots
+   * - Lookup of one header
+     - 1
+   * - Post
+     - 2
+   * - Consume, after a hit
+     - 2
+   * - Clear of one plane word
+     - 1
+
+A posted and matched message costs five slots, so with both interfaces kept
+busy the block sustains one posted-and-matched message every five cycles,
+166.7 million a second at 1.2 ns. Back-to-back headers that miss are
+accepted and answered one a cycle (833 million a second).
+
+A header accepted at the edge that ends cycle ``a`` has its result offered on
+the result port in cycle ``a + 9`` when nothing else is waiting: no result
+queued ahead of it, no consume pending and no operation ahead of it in the
+ingress.
+
+Plane clear and flush
+---------------------
+
+After every core reset the matcher writes zero into all 64 words of every
+plane, one word a slot, and clears every valid flag. ``hdr_ready`` and
+``post_ready`` stay low until this clear has ended.
+
+A flush is requested by writing 1 to CONTROL.FLUSH. It runs in this order:
+
+1. ``hdr_ready`` and ``post_ready`` fall and stay low. The AXI write response
+   to CONTROL is returned only after they have fallen (or while the core is in
+   reset).
+2. Every operation accepted before the flush is completed as usual: posts are
+   written, headers are looked up, their hits are consumed and their results
+   are queued. Queued results stay deliverable throughout the flush, and
+   ``res_ready`` may stall them without stalling the flush.
+3. All blocks are emptied, the fill position returns to block 0 entry 0, and
+   the plane clear runs.
+4. ``hdr_ready`` and ``post_ready`` rise again. STATUS.FLUSHING is 1 from
+   step 1 until this point.
+
+A second flush request while one is running is absorbed into it.
+
+Register file
+-------------
+
+The register file is an AXI4-Lite slave with a 32-bit data bus and a 12-bit
+byte address, on ``ctl_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``
+     - in, out, in
+     - Write address channel.
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in, out, in, in
+     - Write data channel.
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - out, in, out
+     - Write response channel.
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``
+     - in, out, in
+     - Read address channel.
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out, in, out, out
+     - Read data channel.
+
+The slave handles one write and one read at a time, independently. It takes
+the write address and the write data in either order or together, and offers
+the response at least one ``ctl_clk`` cycle after it holds both. It offers read
+data at least one cycle after the read address. A write takes effect at the
+edge that accepts the last of its address and data. A read returns each
+register as it stood just before the edge that accepted its address, so a
+read accepted at the same edge as a write to the same register returns the
+old value.
+
+Responses are OKAY (0), or SLVERR (2) for an address that is not in the map
+below or not a multiple of 4, and for a write to a read-only register. Such a
+write changes nothing, and such a read returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x50524D01.
+   * - 0x004
+     - CONFIG
+     - RO
+     - [8:0] ``ENTRIES``; [19:16] number of blocks, 4; [28:24] result
+       credits, 16.
+   * - 0x008
+     - CONTROL
+     - RW
+     - [0] FLUSH: a write of 1 with ``axi_wstrb[0]`` set requests a flush.
+       Reads as 0.
+   * - 0x00C
+     - SCRATCH
+     - RW
+     - [31:0] free for software, written byte by byte as ``axi_wstrb``
+       selects. Reset to 0 by the control reset only.
+   * - 0x010
+     - STATUS
+     - RO
+     - [0] RUNNING: the core is out of reset and neither clearing nor
+       flushing. [1] CLEARING: the plane clear is running. [2] FLUSHING.
+       [3] POST_FULL: the filling block is full and no block is empty.
+       [5:4] number of the filling block.
+   * - 0x020 + 4n
+     - BLOCKn (n = 0 to 3)
+     - RO
+     - [8:0] LIVE: receives posted into block n and not yet consumed.
+       [24:16] FILL: the next entry that a post would take in block n.
+       [29:28] STATE: 0 empty, 1 filling, 2 full.
+   * - 0x040
+     - POST_REFUSED
+     - RO
+     - ``clk`` cycles in which ``post_valid`` was high, ``post_ready`` was low
+       and STATUS.POST_FULL was 1.
+   * - 0x044
+     - POSTS
+     - RO
+     - Posts accepted.
+   * - 0x048
+     - HEADERS
+     - RO
+     - Headers accepted.
+   * - 0x04C
+     - HITS
+     - RO
+     - Results taken with ``res_hit`` set.
+
+The counters have 32 bits, wrap around, belong to the core and return to zero
+on a core reset. A live count rises when a post into the block is accepted
+and falls when the consume of one of its receives has been written. The
+status and counter registers follow the core with a delay of a few ``clk``
+cycles.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - 0 in function. 1 shifts every chain one flop per clock edge, and opens
+       every clock gate.
+   * - ``scan_in[11:0]``
+     - in
+     - Chain inputs. Chains 0 to 7 run through the partitions (chains 2k and
+       2k + 1 through ``u_part{k}``), chains 8 to 11 through the top.
+   * - ``scan_out[11:0]``
+     - out
+     - Chain outputs. The flops of ASAP7's scan cell have an inverting output,
+       so a chain may deliver its data inverted; the integration notes give
+       each chain's length and polarity.
+
+In RTL, ``scan_out`` is tied to zero and ``scan_in`` is not read. The chains
+are stitched after placement. The two flops of each reset synchronizer are in
+no chain.
+
+Partition ``prm_part``
+----------------------
+
+The partition holds one block of the matcher. It is hardened once and placed
+four times, as ``u_part0`` to ``u_part3``. Every input is registered right
+inside the partition, and every output comes straight from a flop, so no
+combinational path crosses its boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - Core clock, and the core reset already synchronized at the top (a
+       synchronous reset).
+   * - ``cmd_valid``
+     - in
+     - An operation is issued in this cycle.
+   * - ``cmd_op[1:0]``
+     - in
+     - 0 lookup, 1 post, 2 consume, 3 clear.
+   * - ``cmd_sel``
+     - in
+     - The post or consume targets this block. Lookups and clears go to every
+       block.
+   * - ``cmd_key[59:0]``
+     - in
+     - Key of a lookup, post or consume.
+   * - ``cmd_wild[1:0]``
+     - in
+     - Post only: bit 0 source wildcard, bit 1 tag wildcard.
+   * - ``cmd_entry[7:0]``
+     - in
+     - Entry of a post or consume; for a clear, bits 5:0 give the plane word.
+   * - ``claim_valid``, ``claim_entry[7:0]``
+     - in
+     - A lookup has won this entry of this block.
+   * - ``cand_valid``
+     - out
+     - The candidate outputs hold a lookup's result.
+   * - ``cand_hit[2:0]``
+     - out
+     - Bit k: candidate k exists.
+   * - ``cand_first[7:0]``, ``cand_second[7:0]``, ``cand_third[7:0]``
+     - out
+     - The three lowest-numbered candidates of the lookup, in entry order.
+   * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, in, out
+     - The partition's two chains.
+
+Cycle by cycle, for an operation presented on ``cmd_*`` in cycle ``t``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Lookup
+     - Post or consume (``cmd_sel`` set)
+     - Clear
+   * - t + 1
+     - All ten planes read at the key's chunks.
+     - Ten planes read at the key's chunks.
+     - Word ``cmd_entry[5:0]`` of all ten planes written to zero; every valid
+       flag cleared.
+   * - t + 2
+     - Candidate vector registered: the AND over the planes, with each
+       entry's wildcards, and its valid flag.
+     - Bit ``cmd_entry`` set (post) or cleared (consume) in each word read,
+       and written back. A post sets the entry's valid flag and wildcard
+       flags, and writes no bit into the planes of a wildcarded field.
+     -
+   * - t + 3
+     - The three lowest-numbered entries of the candidate vector that are
+       still valid and not claimed are found and registered.
+     -
+     -
+   * - t + 4
+     - ``cand_*`` show the result, with ``cand_valid`` set, for one cycle.
+     -
+     -
+
+A claim presented in cycle ``c`` is registered, masks its entry out of the
+find-first of cycle ``c + 1``, and clears the entry's valid flag at the end
+of cycle ``c + 1``. An operation that writes the planes occupies them in
+cycles ``t + 1`` and ``t + 2``, so the next operation must be presented no
+earlier than ``t + 2``. Its read in ``t + 3`` then returns the written word.
+
+Top-level pipeline
+------------------
+
+The top issues one operation per slot to all four partitions at once. For a
+lookup issued in slot ``s`` (the cycle in which it sits in the top's issue
+register, two cycles after the header was accepted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - s + 1 to s + 4
+     - Partition pipeline as above; ``cand_*`` arrive in s + 4.
+   * - s + 4
+     - Each block's candidates are corrected against the winners of the two
+       lookups issued in slots s - 1 and s - 2, which the partitions have not
+       yet seen. The oldest block with a candidate left wins, and the winner is
+       registered.
+   * - s + 5
+     - The winner is sent to its partition as the claim, and the descriptor
+       store is read at the winner's entry. A post writes its descriptor in
+       slot s + 5 of its first slot.
+   * - s + 6
+     - The descriptor and index are registered as the result.
+   * - s + 7
+     - The result is offered on the result port.
+
+The consume of a hit is issued after the winner is known, ahead of waiting
+posts and headers, and occupies two slots.
