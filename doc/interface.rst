@@ -181,6 +181,8 @@ Post interface
 entry is reserved for the next post, so an accepted post never stalls the
 headers behind it. It is low while the core is in reset, during the plane
 clear and a flush, and while the filling block is full and no block is empty.
+It is also low while two accepted posts wait to issue, because each post
+takes two slots. Apart from these cases it is high.
 
 Result interface
 ----------------
