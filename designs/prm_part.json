@@ -1,0 +1,72 @@
+{
+  "top": "prm_part",
+  "files": [
+    "rtl/prm_pkg.sv",
+    "rtl/prm_clock_gate.sv",
+    "rtl/prm_decoder.sv",
+    "rtl/prm_plane_ram.sv",
+    "rtl/prm_plane.sv",
+    "rtl/prm_flags.sv",
+    "rtl/prm_find_group.sv",
+    "rtl/prm_find_first.sv",
+    "rtl/prm_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.2,
+      "target_ns": 1.2
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tagus_prm_tb",
+    "files": [
+      "rtl/prm_reset_sync.sv",
+      "rtl/prm_counters.sv",
+      "rtl/prm_regfile.sv",
+      "rtl/prm_fifo.sv",
+      "rtl/prm_ingress.sv",
+      "rtl/prm_scheduler.sv",
+      "rtl/prm_allocator.sv",
+      "rtl/prm_block_select.sv",
+      "rtl/prm_desc_ram.sv",
+      "rtl/prm_desc_store.sv",
+      "rtl/prm_result_stage.sv",
+      "rtl/tagus_prm.sv",
+      "tb/tagus_prm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/prm_model.py",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/prm_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,362 @@
+Tagus-PRM implementation plan
+=============================
+
+Tagus-PRM is the posted-receive matcher of one 400 Gb/s NIC port. It holds up
+to 1,024 posted receives in four blocks of 256 entries and matches each
+incoming message header against them in posting order. Each block is one copy
+of the hardened partition ``prm_part``. The top level ``tagus_prm`` takes
+posts and headers on its west edge, keeps the buffer descriptors, picks the
+oldest match across the four blocks and returns results on its east edge.
+
+The block is built on ASAP7 with RVT and LVT cells only, because the product
+has dropped the SLVT implant mask. It runs at 833 MHz (1.2 ns) and has about
+114,000 placed instances and 44 SRAM macros. What you see at the ports and
+registers is specified in the interface page. This page gives the structure,
+floorplan, clocking and budgets behind it.
+
+Matching structure
+------------------
+
+The 60-bit key is split into ten 6-bit chunks. Chunks 0 to 2 hold the
+context, 3 to 5 the source rank and 6 to 9 the tag. Each chunk has a plane: a
+64 x 256 SRAM (``fakeram7_64x256``) whose word ``v`` has bit ``e`` set when
+entry ``e`` of the block has that chunk equal to ``v``. A lookup reads all ten
+planes of every block at the header's chunk values, in one cycle. Entry ``e``
+is a candidate when
+
+.. code-block:: text
+
+   valid[e] & ctx[e] & (src_wild[e] | src[e]) & (tag_wild[e] | tag[e])
+
+where ``ctx``, ``src`` and ``tag`` are the AND of bit ``e`` of the words read
+from the planes of that field. An entry posted with a source wildcard sets no
+bit in planes 3 to 5 and sets ``src_wild[e]`` instead. The tag wildcard works
+the same way for planes 6 to 9. The valid and wildcard flags are flops.
+
+The macros have no write mask, so setting or clearing one entry's bit is a
+read-modify-write: the word is read in one cycle and written back in the next
+with one bit changed. A post therefore costs two slots and a consume two. A
+lookup of a header that misses costs one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Posted-and-matched rate
+     - 166.7 M/s
+     - post 2 + lookup 1 + consume 2 = 5 slots of 1.2 ns
+   * - Port rate at 300-byte messages
+     - 166.7 M/s
+     - 400 Gb/s / (300 x 8 bit)
+   * - Unmatched header rate
+     - 833 M/s
+     - one slot each
+   * - Header-to-result latency
+     - 9 cycles
+     - 2 in ingress, 7 in the pipeline below
+
+Pipeline
+--------
+
+One scheduler at the top issues every operation, one per slot, into the issue
+register. Slot ``s`` is the cycle in which an operation sits there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Lookup
+     - Post or consume
+   * - s
+     - top issue register
+     - key chunks sent to all four partitions
+     - key chunks, entry and target block
+   * - s + 1
+     - partition command registers
+     - read address to all ten planes
+     - read address to the target's ten planes
+   * - s + 2
+     - plane outputs
+     - AND of the planes, wildcards and ``valid`` into the candidate register
+     - bit ``e`` set or cleared and written back; flags updated
+   * - s + 3
+     - partition
+     - three lowest candidates of ``cand & valid & ~claim`` into the result
+       register
+     -
+   * - s + 4
+     - top select
+     - correction against the two previous winners, oldest block with a hit,
+       winner registered
+     -
+   * - s + 5
+     - top
+     - claim to the winner's partition, descriptor read
+     - descriptor written (post's first slot)
+   * - s + 6
+     - top
+     - descriptor and index into the result register
+     -
+
+A header accepted in cycle ``a`` reaches the issue register in ``a + 2`` and
+the result port in ``a + 9``. No stage is spare.
+
+Claim and correction
+~~~~~~~~~~~~~~~~~~~~
+
+The winner of lookup H is known at the end of ``s + 4``. It reaches its
+partition as a claim in ``s + 5``, where it is registered. The registered
+claim masks the entry out of the find-first of ``s + 6``, which belongs to the
+lookup issued in ``s + 3``, and clears ``valid[e]`` at the end of ``s + 6``.
+Lookups issued in ``s + 1`` and ``s + 2`` have passed their find-first before
+the claim arrives, so the top compares their candidates in H's block with H's
+winner. Each lookup is therefore corrected against the winners of the two
+lookups issued just before it, which can remove two candidates, and each
+partition returns three.
+
+This registered-claim variant was chosen over a combinational claim with two
+candidates because it leaves no combinational path across the partition
+boundary. Every partition input enters a flop and every output leaves one, so
+the partition and the top can be closed apart. The cost is a find-first of
+three instead of two and a second winner register at the top.
+
+Hazards
+~~~~~~~
+
+- A lookup issued in the slot after a post's second slot reads the written
+  word, because the post writes in ``s + 2`` and that lookup reads in
+  ``s + 3``.
+- A consume has priority over waiting posts and headers. Otherwise operations
+  issue strictly in acceptance order, which is the matching order.
+- A header takes its result credit at acceptance, so it never waits for
+  result space and a later post cannot overtake it.
+- A post is accepted only when an entry is reserved for it, so a header is
+  never held behind a post that has no room.
+- A block is reopened only after the consume that emptied it has written its
+  planes.
+- The descriptor RAM of a block is read only in ``s + 5`` of a lookup and
+  written only in ``s + 5`` of a post's first slot, so reads and writes never
+  meet.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Job
+   * - Top
+     - ``prm_ingress``
+     - header and post queues, acceptance order, entry reservation, result
+       credits
+   * - Top
+     - ``prm_scheduler``
+     - one operation per slot, consume priority, plane clear, flush
+   * - Top
+     - ``prm_allocator``
+     - filling block, fill position, block states, live counts, age order
+   * - Top
+     - ``prm_block_select``
+     - correction against the previous winners and oldest-block choice
+   * - Top
+     - ``prm_desc_store``
+     - four ``fakeram_256x128`` macros behind ``prm_desc_ram``
+   * - Top
+     - ``prm_result_stage``
+     - result register, result queue, ``res_`` interface
+   * - Top
+     - ``prm_regfile``, ``prm_counters``
+     - AXI4-Lite register file on ``ctl_clk``, event counters on ``clk``
+   * - Top
+     - ``prm_reset_sync``
+     - two-flop reset synchronizer, one for each clock
+   * - Partition
+     - ``prm_plane``
+     - command register slice, entry decoder and update engine of one plane,
+       with its ``fakeram7_64x256`` behind ``prm_plane_ram``
+   * - Partition
+     - ``prm_flags``
+     - 3 x 256 wildcard and valid flops behind one clock gate
+       (``prm_clock_gate``, an ``ICGx1_ASAP7_75t_R``)
+   * - Partition
+     - ``prm_find_first``
+     - three lowest set bits of the candidate vector
+
+Entries per block is ``ENTRIES`` in ``prm_pkg``, 256 by default. The range
+192 to 256 is allowed, and the value is set from the first synthesis so that a
+partition comes nearest 26,000 placed instances.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``clk``
+     - 1.2 ns
+     - block pin
+     - everything except the register file
+   * - ``ctl_clk``
+     - 2.4 ns
+     - block pin, divided from ``clk`` outside the block, rising edges on
+       every second ``clk`` edge
+     - register file
+   * - shift
+     - 10 ns on every clock
+     - tester
+     - scan shift with ``scan_en`` high
+
+The two functional clocks are timed together as synchronous clocks, so the
+register file reads core status and counters directly and the flush request
+crosses as a timed path. No synchronizer is needed between them. Their trees
+must be balanced so that the control flops arrive within 50 ps of the core
+flops that they exchange data with.
+
+Each reset input is synchronized by two flops of its own clock, for assertion
+and release. Every other flop has a synchronous reset, so the scan netlist
+needs no scan flop with an asynchronous reset. The synchronizer flops are left
+out of the scan chains.
+
+Insertion delay is capped at 595 ps for the core clock and 714 ps for the
+control clock, from the block pin to every flop and macro, because the
+neighbouring blocks exchange data with this block at full rate. The core
+budget is split into 300 ps at the top (pin to partition clock pins) and
+250 ps inside a partition, which leaves 45 ps. Skew is at most 100 ps in each
+domain, measured flat across both levels.
+
+The plane and descriptor macros are clocked 30 to 60 ps ahead of the flops
+that drive them. Their inputs need 50 ps of hold at every corner (the macros
+have a typical view only), and this early clock also helps their read paths.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Plane macro
+     - 33.25 x 46.8 um
+     - ``fakeram7_64x256``
+   * - Macro area
+     - 15,560 um2
+     - 10 x 1,556 um2
+   * - Cell area
+     - about 3,500 um2
+     - first synthesis (the run records give the measured figure)
+   * - Core area
+     - about 35,300 um2
+     - (15,560 + 3,500) / 0.54
+   * - Core outline
+     - about 141 x 250 um
+     - two macro columns and a 74 um spine; height from the area
+   * - Aspect ratio
+     - about 1.8
+     - within the required 1 to 2
+
+The ten plane macros stand in five rows of two, flush with the west and east
+core edges. The macro pins lie on the macros' west edge, so the west column is
+mirrored (MY) and every pin edge faces the central spine. Each macro's update
+engine sits at its own pin face. The candidate AND chain runs down the spine,
+so only the 256 candidate wires and the command bus cross each row. Planes are
+assigned to rows so that the source group and the tag group each finish
+before they join the context chain, with their wildcard flops beside that
+join. The candidate register, the find-first and every partition pin sit at
+the south end of the spine. The pins are on M5 on the south edge. Signals
+route on M1 to M6, and the power grid ends on M6, where the top connects to
+it.
+
+Top
+~~~
+
+The four partitions form a 2 x 2 array with 12 um channels. The north row is
+placed R0 and the south row MX, so all partition pins face the horizontal
+centre channel. A west strip holds the header and post ingress at the
+west-edge pins, the scheduler and the allocator, with the register file at its
+south end beside the AXI pins on the south edge. An east strip holds the block
+select at the channel's mouth, the four descriptor macros in a column mirrored
+to face the result stage, and the result registers at the east-edge pins.
+
+The command broadcast, the partition results, the claims and the post
+descriptors run along the centre channel, about 300 nets over at most 250 um.
+That fills 55 to 70% of the channel's horizontal tracks, so its global-route
+overflow is watched from the first route. If it overflows, the descriptor
+moves to a route south of the array with pipeline flops, because its write has
+five slots of slack. The die is about 400 x 520 um. Signals route on M1 to
+M7, power on M8 and M9.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - Setup at SS, 0.63 V, 100 C
+     - 1,200 ps less 36 ps uncertainty, 5% derate on cells and nets, 10% on
+       the SRAMs (typical view only)
+   * - Hold at SS and FF
+     - 8 ps uncertainty
+   * - Header and post ports
+     - 480 ps outside the block, inputs and outputs
+   * - Result ports
+     - 600 ps outside the block
+   * - AXI4-Lite ports
+     - 1,300 ps outside the block, on ``ctl_clk``
+   * - Partition inputs (``cmd_``, ``claim_``, ``rst_n``)
+     - 600 ps outside the partition, for the top's launch and the channel
+   * - Partition outputs (``cand_``)
+     - 700 ps outside the partition, for the channel and the top's select
+   * - Core insertion delay
+     - 300 ps at the top plus 250 ps in a partition, against 595 ps
+   * - Control insertion delay
+     - under 714 ps, within 50 ps of the core flops it exchanges data with
+   * - Skew
+     - 100 ps per domain
+   * - Port registers
+     - within 30 ps of one target arrival for each clock, at each level
+   * - Static IR drop
+     - 1.0% inside a partition and 2.0% at the top, 3% in total; plane
+       macros 3 mW and descriptor macros 4 mW each
+   * - Hold buffers
+     - under 10% of cell area at each level, at most one hold cell planned
+       per SRAM input (2,640 in a partition)
+
+The figures for the SRAM paths rest on the kit's typical-only SRAM model and
+are estimates.
+
+Scan and test
+-------------
+
+Both levels have full scan with ``SDFHx1_ASAP7_75t_R`` flops. This cell has
+only an inverting output, so the chains invert. The flops are swapped after
+the floorplan and stitched by location after the first global placement. Each
+partition has two chains, and the top has four of its own, so the top has 12
+scan inputs and outputs. In shift mode ``scan_en`` is 1, every clock runs at
+10 ns and every clock gate is open, because the gates' test enable is
+``scan_en``.
+
+Models
+------
+
+A Python reference model gives the outcome of every operation and its cost in
+slots. Two Murphi models check the protocol before the RTL: one of the
+messages (posts, headers, results), and one of the pipeline above cycle by
+cycle, with two blocks of three entries. Three entries are the fewest at which
+three lookups in flight can match one block, which the registered claim
+needs. The models' own page lists what they check and leave out.

@@ -1,0 +1,52 @@
+# Tagus-PRM top-level sign-off
+include = "signoff/tagus_prm.limits.toml"
+design = "designs/tagus_prm.json"
+related_clocks = [["clk", "ctl_clk"]]
+
+[files]
+synth = "build/tagus_prm/synth.v"
+def = "build/tagus_prm/final.def"
+gds = "build/tagus_prm/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "prm_part"
+lef = "build/prm_part/views/prm_part.lef"
+gds = "build/prm_part/final.gds"
+lib = { slow = "build/prm_part/views/prm_part_slow.lib", typical = "build/prm_part/views/prm_part_typical.lib", fast = "build/prm_part/views/prm_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tagus_prm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tagus_prm.shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is an asynchronous input, synchronized by two clk flops for assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ctl_rst_n"]
+modes = ["func"]
+reason = "the control reset is an asynchronous input, synchronized by two ctl_clk flops for assertion and release"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
+
+[power]
+workload = "test=workload"
