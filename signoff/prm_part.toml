@@ -3,9 +3,9 @@ include = "signoff/prm_part.limits.toml"
 design = "designs/prm_part.json"
 
 [files]
-synth = "build/prm_part/synth.v"
-def = "build/prm_part/final.def"
-gds = "build/prm_part/final.gds"
+synth = "build/prm_part/synth/prm_part.v"
+def = "build/prm_part/layout/final.def"
+gds = "build/prm_part/layout/final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -18,6 +18,13 @@ sdc = ["constraints/prm_part.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/prm_part.shift.sdc"]
+
+# every port
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
 
 # partition budgets: one cycle of channel split between top and partition
 [[timing.port]]
@@ -39,6 +46,23 @@ input_ns = [0.0, 0.6]
 name = "cand_*"
 modes = ["func"]
 output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+# scan shift from the tester, half the shift period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[inserted]]
 hold = { scan_en = 0 }

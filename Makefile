@@ -1,0 +1,136 @@
+# Tagus-PRM build
+
+BUILD := build
+PLATFORM_DIR := $(CURDIR)/$(BUILD)/platform/asap7
+PYTHON ?= python3
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include tools/tools.mk
+
+# Cell libraries, slow corner, RVT and LVT
+CELL_LIBS = $(sort $(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*) \
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*)))
+
+# Partition sources
+RTL_prm_part := $(addprefix rtl/,prm_pkg.sv prm_part.sv prm_plane.sv prm_plane_ram.sv \
+    prm_flags.sv prm_decoder.sv prm_find_first.sv prm_find_group.sv prm_clock_gate.sv)
+MACRO_LIBS_prm_part = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+BLACKBOXES_prm_part :=
+
+# Layout stage scripts
+STAGE_SCRIPT_floorplan = flow/$(1)/floorplan.tcl
+STAGE_SCRIPT_pdn = flow/$(1)/pdn.tcl
+STAGE_SCRIPT_scan_swap = flow/scan_swap.tcl
+STAGE_SCRIPT_place_global = flow/place_global.tcl
+STAGE_SCRIPT_scan_stitch = flow/scan_stitch.tcl
+STAGE_SCRIPT_place_repair = flow/place_repair.tcl
+STAGE_SCRIPT_place_detail = flow/place_detail.tcl
+
+.PHONY: all platform floorplan-prm_part place-prm_part equiv-prm_part \
+    check-prm_part test-checks clean FORCE
+
+all: place-prm_part check-prm_part equiv-prm_part
+
+# Stamps hold a hash of their inputs' content and change only when it does,
+# so a fresh checkout redoes a stage only where an input really changed.
+define stamp_update
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# Platform copy without SLVT
+PLATFORM_STAMP := $(BUILD)/stamps/platform.hash
+
+$(PLATFORM_STAMP): flow/tech_setup.py FORCE
+	$(stamp_update)
+
+$(BUILD)/platform/.done: $(PLATFORM_STAMP)
+	$(PYTHON) flow/tech_setup.py --out $(PLATFORM_DIR)
+	@touch $@
+
+platform: $(BUILD)/platform/.done
+
+# Synthesis of each design: sources, macro views and hard blocks come from
+# RTL_<design>, MACRO_LIBS_<design> and BLACKBOXES_<design>
+SYNTH_DESIGNS := prm_part
+
+define synth_rules
+$(BUILD)/$(1)/stamps/synth.hash: $$(RTL_$(1)) constraints/$(1).func.sdc \
+    tools/synth.tcl tools/tools.mk $(PLATFORM_STAMP) FORCE
+	$$(stamp_update)
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth.hash $(BUILD)/platform/.done
+	@echo "synthesis: $(1)"
+	@rm -rf $$(@D) && mkdir -p $$(@D) $(BUILD)/$(1)/reports
+	$$(call synth_run,$(1),$$(@D))
+	$(PYTHON) checks/check_slvt.py $$@
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+.PHONY: synth-$(1)
+endef
+$(foreach design,$(SYNTH_DESIGNS),$(eval $(call synth_rules,$(design))))
+
+# Layout stages of the partition
+LAYOUT_COMMON := flow/common.tcl flow/prm_part/settings.tcl constraints/prm_part.func.sdc tools/tools.mk
+
+$(BUILD)/prm_part/stamps/floorplan.hash: $(BUILD)/prm_part/synth/prm_part.v \
+    $(call STAGE_SCRIPT_floorplan,prm_part) $(LAYOUT_COMMON) FORCE
+	$(stamp_update)
+
+define layout_stage_rule
+$(BUILD)/prm_part/stamps/$(2).hash: $(BUILD)/prm_part/layout/$(1).odb \
+    $(call STAGE_SCRIPT_$(2),prm_part) $(LAYOUT_COMMON) FORCE
+	$$(stamp_update)
+endef
+
+LAYOUT_PAIRS := floorplan:pdn pdn:scan_swap scan_swap:place_global place_global:scan_stitch \
+    scan_stitch:place_repair place_repair:place_detail
+$(foreach pair,$(LAYOUT_PAIRS),$(eval $(call layout_stage_rule,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+$(BUILD)/prm_part/layout/%.odb: $(BUILD)/prm_part/stamps/%.hash
+	@echo "layout: prm_part $*"
+	@mkdir -p $(BUILD)/prm_part/layout $(BUILD)/prm_part/reports $(BUILD)/prm_part/logs
+	$(call pnr_run,prm_part,$(call STAGE_SCRIPT_$*,prm_part))
+
+floorplan-prm_part: $(BUILD)/prm_part/layout/floorplan.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_floorplan.py --no-chains $(BUILD)/prm_part/layout/floorplan.def
+
+place-prm_part: $(BUILD)/prm_part/reports/placed.png
+
+$(BUILD)/prm_part/reports/placed.png: $(BUILD)/prm_part/layout/place_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/prm_part/layout/place_detail.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	    IMAGE=$@ openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/prm_part/logs/picture.log 2>&1
+
+check-prm_part: $(BUILD)/prm_part/layout/place_detail.odb
+	$(PYTHON) checks/check_slvt.py $(BUILD)/prm_part/layout/place_detail.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_floorplan.py \
+	    --floorplan $(BUILD)/prm_part/layout/floorplan.def $(BUILD)/prm_part/layout/place_detail.def
+
+# Equivalence of the placed netlist with the RTL
+$(BUILD)/prm_part/stamps/equiv.hash: $(BUILD)/prm_part/layout/place_detail.odb $(RTL_prm_part) tools/tools.mk FORCE
+	$(stamp_update)
+
+$(BUILD)/prm_part/equiv/passed: $(BUILD)/prm_part/stamps/equiv.hash
+	@echo "equivalence: prm_part"
+	$(call eq_run,prm_part,$(BUILD)/prm_part/layout/place_detail.v,$(BUILD)/prm_part/equiv)
+	@touch $@
+
+equiv-prm_part: $(BUILD)/prm_part/equiv/passed
+
+# Check scripts must refuse their kept bad inputs
+test-checks:
+	@for case in tests/cases/slvt_*.v; do \
+	    if $(PYTHON) checks/check_slvt.py $$case > /dev/null; then echo "check_slvt passed bad input $$case"; exit 1; fi; \
+	    echo "check_slvt refused $$case"; done
+	@for case in tests/cases/floorplan_*.def; do \
+	    if $(PYTHON) checks/check_floorplan.py --no-chains $$case > /dev/null; then echo "check_floorplan passed bad input $$case"; exit 1; fi; \
+	    echo "check_floorplan refused $$case"; done
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

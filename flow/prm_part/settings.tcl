@@ -1,0 +1,72 @@
+# prm_part layout settings
+
+# Macros
+set macro_masters {fakeram7_64x256}
+set macro_lefs [list $platform/lef/fakeram7_64x256.lef]
+set macro_libs [list $platform/lib/NLDM/fakeram7_64x256.lib]
+
+# Floorplan
+set target_utilization 0.54
+set aspect_ratio 1.77
+set core_margin 1.08
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+
+# Plane chunk in each macro row, north to south, as {west east}.
+# Tag and source planes come first so that each group is complete before it
+# meets the context planes near the candidate register.
+set plane_rows {
+    {6 7}
+    {8 9}
+    {3 4}
+    {5 0}
+    {1 2}
+}
+set macro_column_west MY
+set macro_column_east R0
+
+# Macro pins lie on M4 at a 48 nm pitch, so macro rows step on that grid.
+set macro_y_grid 0.048
+
+# Keep-outs
+set macro_halo 2.0
+set pin_face_depth 8.0
+set pin_face_density 50
+set south_strip_min 2.0
+
+# Candidate and result registers at the south end of the spine
+set candidate_depth 30.0
+set candidate_registers {candidate* cand_* claim_*}
+
+# Rows and taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_edge bottom
+set pin_layer M5
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+
+# Power grid
+set pdn_pin_layer M6
+set pdn_m5_width 0.12
+set pdn_m5_spacing 0.072
+set pdn_m5_pitch 5.4
+set pdn_m5_offset 0.3
+set pdn_m6_width 0.288
+set pdn_m6_spacing 0.096
+set pdn_m6_pitch 5.4
+set pdn_m6_offset 0.513
+
+# Scan
+set scan_chains 2
+set scan_exclude {}
+set scan_band 10.0
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,105 @@
+# Scan chain stitching by location
+
+source flow/common.tcl
+load_stage place_global
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order flops north in bands, snaking across each band
+proc snake {flops band north} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [centre $inst] x y
+        set row [expr {int($y / $band)}]
+        if {!$north} { set row [expr {-$row}] }
+        set across [expr {($row % 2) ? -$x : $x}]
+        lappend keyed [list $row $across [$inst getName] $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+        lappend ordered [lindex $item 3]
+    }
+    return $ordered
+}
+
+# Collect the scan flops
+set flops {}
+foreach inst [[block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+    }
+}
+set count [llength $flops]
+puts "scan_stitch: $count scan flops"
+
+# Split west and east of the median, one chain each, with equal lengths
+set keyed {}
+foreach inst $flops {
+    lappend keyed [list [lindex [centre $inst] 0] [$inst getName] $inst]
+}
+set by_x [lmap item [lsort -integer -index 0 [lsort -index 1 $keyed]] { lindex $item 2 }]
+set band [dbu $scan_band]
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set length [expr {($count - $start) / ($scan_chains - $chain)}]
+    set members [lrange $by_x $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    # Each chain runs north on its outer half and back south on its inner half
+    set keyed {}
+    foreach inst $members {
+        lappend keyed [list [lindex [centre $inst] 0] [$inst getName] $inst]
+    }
+    set members [lmap item [lsort -integer -index 0 [lsort -index 1 $keyed]] { lindex $item 2 }]
+    set half [expr {[llength $members] / 2}]
+    set outer [lrange $members 0 [expr {$half - 1}]]
+    set inner [lrange $members $half end]
+    if {$chain % 2} { lassign [list $inner $outer] outer inner }
+    set order [concat [snake $outer $band 1] [snake $inner $band 0]]
+
+    # Hang the first flop on scan_in
+    set scan_in [[block] findBTerm "scan_in\[$chain\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create [block] "scan_in\[$chain\]"]
+        $scan_in connect $previous
+    }
+
+    # Link each flop to the one before, giving unread outputs a net
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set qn [$inst findITerm QN]
+        if {[$qn getNet] eq "NULL"} {
+            set link [odb::dbNet_create [block] "scan_link_[$inst getId]"]
+            $qn connect $link
+        }
+        set previous [$qn getNet]
+    }
+
+    # Move scan_out from its tie cell to the last flop
+    set scan_out [[block] findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    if {$tied ne "NULL"} {
+        foreach iterm [$tied getITerms] {
+            set driver [$iterm getInst]
+            if {[string match TIE* [[$driver getMaster] getName]]} {
+                odb::dbInst_destroy $driver
+            }
+        }
+        if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+            odb::dbNet_destroy $tied
+        }
+    }
+    $scan_out connect $previous
+    puts "scan_stitch: chain $chain, [llength $order] flops, scan_in\[$chain\] -> scan_out\[$chain\]"
+}
+
+estimate_parasitics -placement
+report_stage scan_stitch
+save_stage scan_stitch
