@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup at
+SS with 5% OCV; hold is the worst hold slack at the corners that were timed.
+Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - prm_part-place-1
+     - partition
+     - detailed placement
+     - +75.3
+     - 0
+     - 0 (ideal clocks)
+     - none (trial route)
+     - not routed
+     - 1,860
+     - `prm_part-place-1 <prm_part-place-1.rst>`_
