@@ -83,7 +83,8 @@ floorplan-tagus_prm: $(TOP_BUILD)/layout/pdn.odb
 TOP_PLACED := $(TOP_BUILD)/layout/place_detail.odb
 
 place-tagus_prm: $(TOP_BUILD)/reports/placed.png $(TOP_BUILD)/reports/placed.func.summary.rpt \
-    $(TOP_BUILD)/reports/placed.shift.summary.rpt $(TOP_BUILD)/reports/placed.channel.rpt
+    $(TOP_BUILD)/reports/placed.shift.summary.rpt $(TOP_BUILD)/reports/placed.channel.rpt \
+    $(TOP_BUILD)/reports/placed.ir.rpt
 
 $(TOP_BUILD)/reports/placed.%.summary.rpt: $(TOP_PLACED) flow/tagus_prm/place_report.tcl constraints/tagus_prm.%.sdc
 	TIMING_MODE=$* $(call pnr_run,tagus_prm,flow/tagus_prm/place_report.tcl)
@@ -93,6 +94,10 @@ $(TOP_BUILD)/reports/placed.%.summary.rpt: $(TOP_PLACED) flow/tagus_prm/place_re
 $(TOP_BUILD)/reports/placed.channel.rpt: $(TOP_PLACED) flow/tagus_prm/channel_load.tcl
 	$(call pnr_run,tagus_prm,flow/tagus_prm/channel_load.tcl)
 	@cat $@
+
+$(TOP_BUILD)/reports/placed.ir.rpt: $(TOP_PLACED) flow/tagus_prm/ir_estimate.tcl
+	$(call pnr_run,tagus_prm,flow/tagus_prm/ir_estimate.tcl)
+	@grep -E "^Net|Percentage" $@
 
 $(TOP_BUILD)/reports/placed.png: $(TOP_PLACED) flow/tagus_prm/picture.tcl
 	QT_QPA_PLATFORM=offscreen DESIGN=tagus_prm PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(TOP_BUILD) \

@@ -28,3 +28,13 @@ Area is standard-cell area without macros.
      - not routed
      - 1,860
      - `prm_part-place-1 <prm_part-place-1.rst>`_
+   * - tagus_prm-place-1
+     - top
+     - detailed placement
+     - +44.2
+     - 0
+     - +17.2 (ideal clocks)
+     - none (trial route)
+     - not routed
+     - 3,563
+     - `tagus_prm-place-1 <tagus_prm-place-1.rst>`_

@@ -4,9 +4,9 @@ design = "designs/tagus_prm.json"
 related_clocks = [["clk", "ctl_clk"]]
 
 [files]
-synth = "build/tagus_prm/synth.v"
-def = "build/tagus_prm/final.def"
-gds = "build/tagus_prm/final.gds"
+synth = "build/tagus_prm/synth/tagus_prm.v"
+def = "build/tagus_prm/layout/final.def"
+gds = "build/tagus_prm/layout/final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -29,6 +29,20 @@ sdc = ["constraints/tagus_prm.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tagus_prm.shift.sdc"]
+
+# scan ports carry no function data, so they get a nominal budget there
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# scan shift from the tester
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[crossing]]
 scheme = "synchroniser"

@@ -110,7 +110,9 @@ set scan_begin [expr {$west_x + $part_width - $scan_pin_reach}]
 set scan_end [expr {$east_x + $scan_pin_reach}]
 set clock_begin [expr {$centre_y - $clock_pin_reach}]
 set clock_end [expr {$centre_y + $clock_pin_reach}]
-set_io_pin_constraint -pin_names [get_ports {hdr_* post_*}] -region left:*
+set west_begin [expr {$centre_y - $west_pin_reach}]
+set west_end [expr {$centre_y + $west_pin_reach}]
+set_io_pin_constraint -pin_names [get_ports {hdr_* post_*}] -region left:$west_begin-$west_end
 set_io_pin_constraint -pin_names [get_ports res_*] -region right:*
 set_io_pin_constraint -pin_names [get_ports {axi_* ctl_clk ctl_rst_n}] -region bottom:$core_margin-$axi_end
 set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:$scan_begin-$scan_end

@@ -20,19 +20,28 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 > $prefix.hold.rpt
 check_setup -verbose > $prefix.check_setup.rpt
 
-# List the worst endpoints with their start and logic depth
-set out [open $prefix.worst.rpt w]
-puts $out [format "%9s %6s  %s" slack_ps depth "start -> end"]
-foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
-    set points [$path points]
-    set depth 0
-    foreach point $points {
-        set pin [$point pin]
-        if {![$pin is_top_level_port] && [sta::Pin_is_driver $pin]} { incr depth }
+# List the worst endpoints, from anywhere and from registers and macros
+proc list_paths {out title paths} {
+    puts $out $title
+    puts $out [format "%9s %6s  %s" slack_ps depth "start -> end"]
+    foreach path $paths {
+        set points [$path points]
+        set depth 0
+        foreach point $points {
+            set pin [$point pin]
+            if {![$pin is_top_level_port] && [sta::Pin_is_driver $pin]} { incr depth }
+        }
+        puts $out [format "%9.1f %6d  %s -> %s" [expr {[$path slack] * 1e12}] $depth \
+            [get_full_name [[lindex $points 0] pin]] [get_full_name [$path pin]]]
     }
-    puts $out [format "%9.1f %6d  %s -> %s" [expr {[$path slack] * 1e12}] $depth \
-        [get_full_name [[lindex $points 0] pin]] [get_full_name [$path pin]]]
+    puts $out ""
 }
+set out [open $prefix.worst.rpt w]
+list_paths $out "all paths" \
+    [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack]
+list_paths $out "from registers and macros" \
+    [find_timing_paths -path_delay max -from [all_registers -clock_pins] -group_path_count 30 \
+        -endpoint_path_count 1 -sort_by_slack]
 close $out
 
 set wns [sta::worst_slack_cmd max]

@@ -2,7 +2,6 @@
 
 # Macros
 set view_dir [file dirname $build_dir]/prm_part/views
-set macro_masters {prm_part fakeram_256x128}
 set macro_lefs [list $platform/lef/fakeram_256x128.lef $view_dir/prm_part.lef]
 set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $view_dir/prm_part_slow.lib]
 
@@ -30,6 +29,7 @@ set pin_layer_vertical M5
 set axi_pin_reach 20.0
 set scan_pin_reach 10.0
 set clock_pin_reach 4.0
+set west_pin_reach 110.0
 
 # Routing
 set min_routing_layer M2
@@ -44,3 +44,9 @@ set scan_band 10.0
 
 # Placement
 set place_density 0.60
+
+# Power for the drop estimate, in mW
+# Each partition counts ten plane macros at 3 mW and an allowance of 10 mW
+# for its cells, until its own power run gives the figure.
+set part_power_mw 40.0
+set ram_power_mw 4.0
