@@ -56,3 +56,10 @@ define eq_run
 	cd $(3) && $(EQ_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; exit $$status
 endef
+
+# Simulation in four states, with {files} an argument file and {top} the bench.
+# The kit's cell models run with their specify blocks off, because every
+# delay and limit in them is zero.
+SIM_TOOL := poppy
+SIM_NETLIST_CMD = $(SIM_TOOL) sim -nospecify --top {top} -f {files}
+SIM_RTL_CMD = $(SIM_TOOL) sim -nospecify --top {top} -f {files}
