@@ -213,8 +213,10 @@ Result interface
      - out
      - The consumed receive's descriptor; 0 on a miss.
 
-Every result output comes straight from a flop. A result, once offered, holds
-all its outputs until it is taken. ``res_ready`` low stops only header
+Every result output comes straight from a flop. ``res_valid`` is also forced
+low by the synchronized core reset, as the ready outputs are, so no result is
+taken during a reset. A result, once offered, holds all its outputs until it
+is taken. ``res_ready`` low stops only header
 acceptance (through the credits), never posts.
 
 Throughput and latency
@@ -349,7 +351,9 @@ write changes nothing, and such a read returns 0.
      - RO
      - [8:0] LIVE: receives posted into block n and not yet consumed.
        [24:16] FILL: the next entry that a post would take in block n.
-       [29:28] STATE: 0 empty, 1 filling, 2 full.
+       [29:28] STATE: 0 empty, 1 filling, 2 full. A full block reads FILL
+       as ``ENTRIES``. During a core reset and after it, and after a flush,
+       block 0 reads as filling at entry 0 and the others as empty.
    * - 0x040
      - POST_REFUSED
      - RO

@@ -39,13 +39,18 @@ module prm_result_stage
   logic                    load_queue;
   logic                    load_incoming;
   logic                    push;
+  logic                    result_valid_q;
 
   // form the result, zero on a miss
   assign incoming = {in_hit, {in_block, in_entry} & {10{in_hit}}, in_msg_id, in_desc & {128{in_hit}}};
 
+  // Force the offer low from the edge at which the synchronized reset asserts,
+  // as the ready outputs are, so that no result is taken during reset.
+  assign res_valid = result_valid_q & rst_n;
+
   // route it to the port or the queue
   assign taken = res_valid && res_ready;
-  assign port_free = !res_valid || taken;
+  assign port_free = !result_valid_q || taken;
   assign load_queue = port_free && !queue_empty;
   assign load_incoming = port_free && queue_empty && in_valid;
   assign push = in_valid && !load_incoming;
@@ -68,9 +73,9 @@ module prm_result_stage
   // hold the port until taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_valid <= 1'b0;
+      result_valid_q <= 1'b0;
     end else if (port_free) begin
-      res_valid <= load_queue || load_incoming;
+      result_valid_q <= load_queue || load_incoming;
     end
   end
 
