@@ -47,7 +47,8 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/prm_model.py",

@@ -69,7 +69,8 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/prm_model.py",

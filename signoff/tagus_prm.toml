@@ -64,3 +64,5 @@ reason = "scan flops are swapped in and stitched after placement"
 
 [power]
 workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
