@@ -28,9 +28,16 @@ STAGE_SCRIPT_place_global = flow/place_global.tcl
 STAGE_SCRIPT_scan_stitch = flow/scan_stitch.tcl
 STAGE_SCRIPT_place_repair = flow/place_repair.tcl
 STAGE_SCRIPT_place_detail = flow/place_detail.tcl
+STAGE_SCRIPT_cts = flow/cts.tcl
+STAGE_SCRIPT_route_global = flow/route_global.tcl
+STAGE_SCRIPT_route_detail = flow/route_detail.tcl
+STAGE_SCRIPT_eco = flow/eco.tcl
+STAGE_SCRIPT_fill = flow/fill.tcl
+STAGE_SCRIPT_final = flow/finish.tcl
 
 .PHONY: all platform floorplan-prm_part place-prm_part equiv-prm_part \
-    check-prm_part test-checks clean FORCE
+    check-prm_part cts-prm_part route-prm_part gds-prm_part views-prm_part signoff-prm_part \
+    test-checks clean FORCE
 
 all: place-prm_part check-prm_part equiv-prm_part
 
@@ -91,6 +98,18 @@ LAYOUT_PAIRS := floorplan:pdn pdn:scan_swap scan_swap:place_global place_global:
     scan_stitch:place_repair place_repair:place_detail
 $(foreach pair,$(LAYOUT_PAIRS),$(eval $(call layout_stage_rule,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
+# Stages after placement, timed at several corners
+LAYOUT_LATE := flow/corners.tcl
+
+define late_stage_rule
+$(BUILD)/prm_part/stamps/$(2).hash: $(BUILD)/prm_part/layout/$(1).odb \
+    $(call STAGE_SCRIPT_$(2),prm_part) $(LAYOUT_COMMON) $(LAYOUT_LATE) FORCE
+	$$(stamp_update)
+endef
+
+LATE_PAIRS := place_detail:cts cts:route_global route_global:route_detail route_detail:eco eco:fill fill:final
+$(foreach pair,$(LATE_PAIRS),$(eval $(call late_stage_rule,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
 $(BUILD)/prm_part/layout/%.odb: $(BUILD)/prm_part/stamps/%.hash
 	@echo "layout: prm_part $*"
 	@mkdir -p $(BUILD)/prm_part/layout $(BUILD)/prm_part/reports $(BUILD)/prm_part/logs
@@ -104,6 +123,55 @@ place-prm_part: $(BUILD)/prm_part/reports/placed.png
 $(BUILD)/prm_part/reports/placed.png: $(BUILD)/prm_part/layout/place_detail.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/prm_part/layout/place_detail.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	    IMAGE=$@ openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/prm_part/logs/picture.log 2>&1
+
+# Clock tree, routing and the final layout of the partition
+cts-prm_part: $(BUILD)/prm_part/layout/cts.odb
+
+route-prm_part: $(BUILD)/prm_part/layout/route_detail.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_hold_area.py $(BUILD)/prm_part/layout/cts.def
+	$(PYTHON) checks/check_clock_tree.py $(BUILD)/prm_part/reports/cts.clocks.tsv
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_hold_area.py $(BUILD)/prm_part/layout/route_detail.def
+	$(PYTHON) checks/check_clock_tree.py $(BUILD)/prm_part/reports/route_detail.clocks.tsv
+	$(PYTHON) checks/check_port_clocks.py $(BUILD)/prm_part/reports/route_detail.clocks.tsv
+
+# Filled GDS with the cells' layouts, pins also on the drawn datatype
+PART_LAYOUT := $(BUILD)/prm_part/layout
+
+$(PART_LAYOUT)/final.gds: $(PART_LAYOUT)/final.odb flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --def $(PART_LAYOUT)/final.def --top prm_part \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	    --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	    --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	    --allow-empty fakeram --out $@ > $(BUILD)/prm_part/logs/gds_merge.log 2>&1 \
+	    || (tail -20 $(BUILD)/prm_part/logs/gds_merge.log; exit 1)
+	@tail -2 $(BUILD)/prm_part/logs/gds_merge.log
+
+gds-prm_part: $(PART_LAYOUT)/final.gds
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_hold_area.py $(PART_LAYOUT)/final.def
+	$(PYTHON) checks/check_clock_tree.py $(BUILD)/prm_part/reports/final.clocks.tsv
+	$(PYTHON) checks/check_port_clocks.py $(BUILD)/prm_part/reports/final.clocks.tsv
+
+# Abstract and one timing view per corner, each corner in a session of its own
+PART_VIEW_DIR := $(BUILD)/prm_part/views
+
+$(PART_VIEW_DIR)/.done: $(PART_LAYOUT)/final.odb flow/write_views.tcl flow/corners.tcl
+	@mkdir -p $(PART_VIEW_DIR)
+	@set -e; for corner in slow typical fast; do \
+	    echo "views: prm_part $$corner"; \
+	    VIEW_CORNER=$$corner $(call pnr_run,prm_part,flow/write_views.tcl); \
+	    mv $(BUILD)/prm_part/logs/write_views.log $(BUILD)/prm_part/logs/write_views.$$corner.log; \
+	done
+	@touch $@
+
+views-prm_part: $(PART_VIEW_DIR)/.done
+
+# The whole sign-off of the partition
+signoff-prm_part: $(PART_LAYOUT)/final.gds $(PART_VIEW_DIR)/.done
+	signoff run signoff/prm_part.toml
 
 check-prm_part: $(BUILD)/prm_part/layout/place_detail.odb
 	$(PYTHON) checks/check_slvt.py $(BUILD)/prm_part/layout/place_detail.def
@@ -129,8 +197,22 @@ test-checks:
 	@for case in tests/cases/floorplan_*.def; do \
 	    if $(PYTHON) checks/check_floorplan.py --no-chains $$case > /dev/null; then echo "check_floorplan passed bad input $$case"; exit 1; fi; \
 	    echo "check_floorplan refused $$case"; done
+	@for case in tests/cases/hold_area_*.def; do \
+	    if PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_hold_area.py $$case > /dev/null; then echo "check_hold_area passed bad input $$case"; exit 1; fi; \
+	    echo "check_hold_area refused $$case"; done
+	@for case in tests/cases/clocks_late_insertion.tsv tests/cases/clocks_wide_skew.tsv; do \
+	    if $(PYTHON) checks/check_clock_tree.py $$case > /dev/null; then echo "check_clock_tree passed bad input $$case"; exit 1; fi; \
+	    echo "check_clock_tree refused $$case"; done
+	@for case in tests/cases/clocks_port_off.tsv; do \
+	    if $(PYTHON) checks/check_port_clocks.py $$case > /dev/null; then echo "check_port_clocks passed bad input $$case"; exit 1; fi; \
+	    echo "check_port_clocks refused $$case"; done
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include flow/tagus_prm.mk
+include ci.mk
+include checks/checks.mk
+include model/model.mk

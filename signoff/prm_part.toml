@@ -11,6 +11,11 @@ gds = "build/prm_part/layout/final.gds"
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# the top's descriptor macro, for the bench, which tests the partition where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prm_part.func.sdc"]

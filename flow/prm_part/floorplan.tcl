@@ -20,7 +20,7 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
 
 lassign [macro_size] macro_width macro_height
 set macro_rows [llength $plane_rows]
-if {$core_height < $macro_rows * $macro_height + $south_strip_min} {
+if {$core_height < $macro_rows * ($macro_height + $macro_row_gap) + $south_strip_min} {
     error "floorplan: core height $core_height leaves no room below $macro_rows macro rows"
 }
 
@@ -49,7 +49,7 @@ foreach inst [macro_instances] {
     }
     if {$slot < 0} { error "floorplan: plane $plane has no macro row" }
 
-    set y [expr {$stack_top - ($slot + 1) * $macro_height}]
+    set y [expr {$stack_top - ($slot + 1) * ($macro_height + $macro_row_gap)}]
     if {$side == 0} {
         set x $core_west
         set orient $macro_column_west

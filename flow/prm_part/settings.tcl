@@ -29,6 +29,11 @@ set macro_column_east R0
 # Macro pins lie on M4 at a 48 nm pitch, so macro rows step on that grid.
 set macro_y_grid 0.048
 
+# Abutted rows leave the lowest rd_out pin 48 nm from the next macro's
+# blockage, under the 72 nm M4 spacing to a wide shape, so rows stand two
+# pin pitches apart.
+set macro_row_gap 0.096
+
 # Keep-outs
 set macro_halo 2.0
 set pin_face_depth 8.0
@@ -70,3 +75,32 @@ set scan_band 10.0
 
 # Placement
 set place_density 0.60
+
+# Clock tree, in ps and um. LVT buffers and wide leaf clusters keep the tree
+# to four or five levels, inside the 250 ps insertion budget at SS.
+set clock_wire_layer M5
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_cluster_size 48
+
+# Plane macros are clocked ahead of the flops that drive them by an inside
+# clock delay that the tree builder balances. The plan asks for 30 to 60 ps,
+# but beyond 30 ps the builder delays the whole tree past its 250 ps budget.
+set macro_clock_pin clk
+set macro_clock_lead 30
+
+# Timing repair after the tree, in ps
+set repair_corners {slow fast}
+set setup_margin 10
+set hold_margin 5
+
+# Global routing capacity kept back on every layer
+set route_adjustment 0.25
+
+# ECO on the routed database, in ps
+set eco_setup_margin 5
+set eco_hold_margin 3
+
+# Fill
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
