@@ -46,7 +46,18 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=miss_rate",
+      "+test=latency",
+      "+test=wildcards",
+      "+test=capacity",
+      "+test=backpressure",
+      "+test=flush",
+      "+test=core_reset",
+      "+test=ctl_reset",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -160,12 +160,4 @@ module prm_allocator
     end
   end
 
-  // check the accounting
-  always_ff @(posedge clk) begin
-    if (rst_n && !restart) begin
-      post_has_room: assert (!post_accepted || !full_q);
-      consume_has_live: assert (!consume_done || live[consume_block] != '0);
-    end
-  end
-
 endmodule

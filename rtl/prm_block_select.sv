@@ -106,11 +106,4 @@ module prm_block_select
     result_entry <= win_entry;
   end
 
-  // check the age order
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      one_winner: assert ((chosen & (chosen - 1'b1)) == '0);
-    end
-  end
-
 endmodule

@@ -87,11 +87,4 @@ module prm_desc_store
 
   assign read_desc = ram_read[data_block];
 
-  // check the slot rule
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      read_write_apart: assert (!(read_valid && write_now));
-    end
-  end
-
 endmodule

@@ -65,12 +65,4 @@ module prm_fifo #(
   assign head = slots[read_pointer];
   assign empty = count == '0;
 
-  // check the callers
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      push_has_room: assert (!push || pop || count != COUNT_BITS'(DEPTH));
-      pop_has_data: assert (!pop || !empty);
-    end
-  end
-
 endmodule

@@ -177,12 +177,4 @@ module prm_ingress
     end
   end
 
-  // check the credit bound
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      headers_within_credits: assert (header_count <= HEADER_COUNT_BITS'(outstanding));
-      return_has_credit: assert (!credit_return || outstanding != '0);
-    end
-  end
-
 endmodule

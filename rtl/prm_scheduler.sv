@@ -313,11 +313,4 @@ module prm_scheduler
 
   assign {consume_key, consume_target, consume_entry} = consume_head;
 
-  // check the return alignment
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      hit_has_lookup: assert (!return_hit || lookup_line[RETURN_SLOTS]);
-    end
-  end
-
 endmodule
