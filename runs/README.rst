@@ -38,3 +38,13 @@ Area is standard-cell area without macros.
      - not routed
      - 3,563
      - `tagus_prm-place-1 <tagus_prm-place-1.rst>`_
+   * - prm_part-route-1
+     - partition
+     - GDS and whole sign-off
+     - +91.0 (sign-off)
+     - 0
+     - +10.3 (FF, sign-off)
+     - none
+     - 0 (router), 0 (drc)
+     - 1,803
+     - `prm_part-route-1 <prm_part-route-1.rst>`_
