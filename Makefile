@@ -216,3 +216,4 @@ include flow/tagus_prm.mk
 include ci.mk
 include checks/checks.mk
 include model/model.mk
+include signoff.mk

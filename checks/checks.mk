@@ -38,10 +38,11 @@ xprop-tagus_prm:
 	$(PYTHON) checks/xprop.py --design designs/tagus_prm.json --work $(CHECKS_OUT)/xprop $(XPROP_COMMON)
 
 # Flat timing of the routed levels, one session a corner and mode
+# Each level's final stage writes one SPEF, which serves every corner.
 FLAT_TOP_NETLIST ?= $(BUILD)/tagus_prm/layout/final.v
 FLAT_PART_NETLIST ?= $(BUILD)/prm_part/layout/final.v
-FLAT_TOP_SPEF ?= $(BUILD)/tagus_prm/parasitics/{corner}.spef
-FLAT_PART_SPEF ?= $(BUILD)/prm_part/parasitics/{corner}.spef
+FLAT_TOP_SPEF ?= $(BUILD)/tagus_prm/parasitics/final.spef
+FLAT_PART_SPEF ?= $(BUILD)/prm_part/parasitics/final.spef
 FLAT_CLOCKS ?= propagated
 FLAT_COMMON = --router "$(PNR_CMD)" --platform $(PLATFORM_DIR) --top tagus_prm --part prm_part \
     --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \

@@ -58,6 +58,12 @@ proc read_constraints {} {
     # shift paths are timed. Sign-off holds it in each mode by case analysis.
     unset_case_analysis [get_ports scan_en]
     set_input_delay -clock clk 0 [get_ports scan_en]
+
+    # Behind a long tree, hold from the ideal edge would pad scan_en with
+    # hundreds of buffers that no mode needs, so a design can waive it.
+    if {[info exists ::scan_enable_hold_free] && $::scan_enable_hold_free} {
+        set_false_path -hold -from [get_ports scan_en]
+    }
 }
 
 proc set_layers {} {

@@ -81,12 +81,18 @@ proc port_register_pins {} {
     return $found
 }
 
+proc sink_clock {pin} {
+    set clocks [get_property $pin clocks]
+    return [expr {[llength $clocks] ? [get_name [lindex $clocks 0]] : "-"}]
+}
+
 # Write every clock sink's arrival at each corner: register flops, the clock
-# gate and the macros
+# gate and the macros. Hardened blocks named in block_masters are listed as
+# blocks, whose own flops come later by their inside clock delay.
 proc write_clock_table {file} {
     set ports [port_register_pins]
     set out [open $file w]
-    puts $out [join {corner pin kind port early_ps late_ps} \t]
+    puts $out [join {corner pin kind port early_ps late_ps clock} \t]
     set corners [lmap scene [sta::scenes] { $scene name }]
     foreach pin [all_registers -clock_pins] {
         set inst [$pin instance]
@@ -95,18 +101,22 @@ proc write_clock_table {file} {
         if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
         set kind [expr {[string match ICG* $master] ? "gate" : "flop"}]
         set port [dict exists $ports $name]
+        set clock [sink_clock $pin]
         foreach corner $corners {
             set times [rise_arrival $pin $corner]
             if {$times eq ""} continue
-            puts $out [join [list $corner $name $kind $port {*}$times] \t]
+            puts $out [join [list $corner $name $kind $port {*}$times $clock] \t]
         }
     }
+    set blocks [expr {[info exists ::block_masters] ? $::block_masters : {}}]
     foreach inst [macro_instances] {
         set pin [get_pins [$inst getName]/$::macro_clock_pin]
+        set kind [expr {[[$inst getMaster] getName] in $blocks ? "block" : "macro"}]
+        set clock [sink_clock $pin]
         foreach corner $corners {
             set times [rise_arrival $pin $corner]
             if {$times eq ""} continue
-            puts $out [join [list $corner [get_full_name $pin] macro 0 {*}$times] \t]
+            puts $out [join [list $corner [get_full_name $pin] $kind 0 {*}$times $clock] \t]
         }
     }
     close $out

@@ -7,10 +7,11 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_corners eco_before
 
-# Repair only where a corner misses, then route and extract again
+# Repair only where a corner is under the margins, then route and extract again
 set missed 0
 foreach scene [sta::scenes] {
-    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} { set missed 1 }
+    if {[sta::worst_slack_scene $scene max] * 1e12 < $eco_setup_margin
+            || [sta::worst_slack_scene $scene min] * 1e12 < $eco_hold_margin} { set missed 1 }
 }
 if {$missed} {
     repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
@@ -19,7 +20,7 @@ if {$missed} {
     set faults [check_wiring]
     puts "eco: $faults wiring faults"
 } else {
-    puts "eco: every corner meets setup and hold, nothing to repair"
+    puts "eco: every corner meets setup and hold with margin, nothing to repair"
 }
 
 save_stage eco

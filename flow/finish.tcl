@@ -11,7 +11,11 @@ save_stage final
 write_sdc $layout_dir/final.sdc
 
 # Time every corner on extracted parasitics
+# The rules hold one model for every corner, so one SPEF serves flat timing
+# at each of them.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+file mkdir $build_dir/parasitics
+write_spef $build_dir/parasitics/final.spef
 write_clock_table $reports_dir/final.clocks.tsv
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final.electrical.rpt

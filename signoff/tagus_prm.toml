@@ -19,7 +19,7 @@ model = ["sim/fakeram_256x128.sv"]
 [[macro]]
 name = "prm_part"
 lef = "build/prm_part/views/prm_part.lef"
-gds = "build/prm_part/final.gds"
+gds = "build/prm_part/layout/final.gds"
 lib = { slow = "build/prm_part/views/prm_part_slow.lib", typical = "build/prm_part/views/prm_part_typical.lib", fast = "build/prm_part/views/prm_part_fast.lib" }
 
 [[mode]]

@@ -66,10 +66,10 @@ foreach name $parts x [list $west_x $east_x $west_x $east_x] \
 # at the centre channel so that block select sits at the channel mouth.
 set ram_x [expr {$east_x + $part_width + $ram_gap}]
 set ram_ys [list \
-    [expr {$centre_y + $ram_mouth / 2 + $ram_height}] \
+    [expr {$centre_y + $ram_mouth / 2 + $ram_height + $ram_row_gap}] \
     [expr {$centre_y + $ram_mouth / 2}] \
     [expr {$centre_y - $ram_mouth / 2 - $ram_height}] \
-    [expr {$centre_y - $ram_mouth / 2 - 2 * $ram_height}]]
+    [expr {$centre_y - $ram_mouth / 2 - 2 * $ram_height - $ram_row_gap}]]
 foreach name $rams y $ram_ys {
     place_macro -macro_name $name -location [list $ram_x $y] -orientation MY
     puts [format "floorplan: %s at %.3f %.3f MY" $name $ram_x $y]

@@ -14,6 +14,11 @@ set west_strip 56.0
 set ram_gap 4.0
 set result_strip 28.0
 set ram_mouth 40.0
+
+# Abutted descriptor macros leave the top rd_out pin of the lower one too
+# close to the upper one's blockage on M4, so the pairs stand two pin
+# pitches apart.
+set ram_row_gap 0.096
 set macro_halo 2.0
 set die_x_grid 0.432
 set die_y_grid 0.54
@@ -50,3 +55,55 @@ set place_density 0.60
 # for its cells, until its own power run gives the figure.
 set part_power_mw 40.0
 set ram_power_mw 4.0
+
+# Timing views of the macros at each corner
+# The descriptor macros have one typical view, which serves every corner.
+set macro_corner_libs [dict create]
+foreach corner {slow typical fast} {
+    dict set macro_corner_libs $corner [list $platform/lib/NLDM/fakeram_256x128.lib $view_dir/prm_part_$corner.lib]
+}
+set macro_clock_pin clk
+set block_masters {prm_part}
+
+# Clock tree, in ps and um
+set clock_wire_layer M5
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_cluster_size 32
+
+# Descriptor macros are left off the tree and then hung on the register tree
+# at the level that clocks them this far ahead of the flops that drive them.
+set ram_master fakeram_256x128
+set ram_clock_lead {30 60}
+set ram_clock_buffer BUFx12f_ASAP7_75t_L
+set ram_clock_repeaters 1
+set ram_clock_tries 64
+set ram_clock_window 330
+
+# The control clock's tree is short, so buffers between its port and the
+# tree bring its flops to the core flops that they exchange data with.
+set control_delay_buffer BUFx4_ASAP7_75t_R
+set control_delay_step 20
+set control_delay_max 24
+
+# The routed core tree comes out about 40 ps faster than its estimate at
+# placement, at both corners, while the buffer chain keeps its delay. The
+# chain therefore stops with the control flops this much early.
+set control_delay_aim 40
+
+# Timing repair after the tree, in ps
+set repair_corners {slow fast}
+set scan_enable_hold_free 1
+set setup_margin 10
+set hold_margin 5
+
+# Global routing capacity kept back on every layer
+set route_adjustment 0.25
+
+# ECO on the routed database, in ps
+set eco_setup_margin 5
+set eco_hold_margin 3
+
+# Fill
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
