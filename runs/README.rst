@@ -48,3 +48,13 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 1,803
      - `prm_part-route-1 <prm_part-route-1.rst>`_
+   * - tagus_prm-route-1
+     - top
+     - GDS and whole sign-off
+     - +69.3 (sign-off)
+     - 0
+     - +6.0 (FF, sign-off)
+     - none
+     - 0 (router), 0 (drc)
+     - 3,596
+     - `tagus_prm-route-1 <tagus_prm-route-1.rst>`_
