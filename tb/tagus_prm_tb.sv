@@ -54,6 +54,8 @@ module tagus_prm_tb;
     logic [127:0] desc;
     int           block;
     int           entry;
+    logic [59:0]  prior_key;
+    bit           prior_known;
   } receive_t;
 
   typedef struct {
@@ -257,6 +259,8 @@ module tagus_prm_tb;
   int full_events = 0;
   int worst_latency = 0;
   bit latency_exact = 1'b0;
+  logic [59:0] occupant_key[BLOCKS][256];
+  bit occupant_known[BLOCKS][256];
 
   function automatic void model_clear_matcher();
     live_q.delete();
@@ -303,6 +307,10 @@ module tagus_prm_tb;
     r.desc = desc;
     r.block = filling_block;
     r.entry = block_fill[filling_block];
+    r.prior_key = occupant_key[r.block][r.entry];
+    r.prior_known = occupant_known[r.block][r.entry];
+    occupant_key[r.block][r.entry] = key;
+    occupant_known[r.block][r.entry] = 1'b1;
     live_q.push_back(r);
     block_fill[filling_block]++;
     block_live[filling_block]++;
@@ -1762,6 +1770,7 @@ module tagus_prm_tb;
     expect_taken(1'b1, single.desc, "later header sees the post");
     record_taken = 1'b0;
     check_core_registers("wildcards");
+    fill_rounds(8);
   endtask
 
   // Block 2 takes plane keys, so its recycled entries can show stale plane bits
@@ -1910,6 +1919,7 @@ module tagus_prm_tb;
     wait_quiet(30, 4000, "after flush");
     check_core_registers("capacity, after the flush");
     record_taken = 1'b0;
+    fill_rounds(8);
   endtask
 
   task automatic test_backpressure();
@@ -2070,6 +2080,203 @@ module tagus_prm_tb;
     generator_on = 1'b0;
     post_stim.delete();
     hdr_stim.delete();
+  endtask
+
+  // fill rounds
+
+  function automatic logic [59:0] header_for(input receive_t r);
+    logic [59:0] key;
+    key = r.key;
+    if (r.src_wild) begin
+      key[35:18] = 18'(random_word());
+    end
+    if (r.tag_wild) begin
+      key[59:36] = 24'(random_word());
+    end
+    return key;
+  endfunction
+
+  // Post into every free entry. Each block draws its keys from a few that share
+  // contexts, sources and tags, so a header has many candidates there.
+  task automatic fill_free_entries(input int wild_percent);
+    int sizes[$];
+    logic [17:0] contexts[2];
+    logic [17:0] sources[2];
+    logic [23:0] tags[2];
+    logic [59:0] keys[6];
+    int key_count;
+    logic [59:0] key;
+    bit src_wild;
+    bit tag_wild;
+
+    // size the segments as the blocks will take them
+    if (!post_full) begin
+      sizes.push_back(entries - block_fill[filling_block]);
+    end
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (b != filling_block && block_state[b] == STATE_EMPTY) begin
+        sizes.push_back(entries);
+      end
+    end
+
+    foreach (sizes[s]) begin
+      for (int i = 0; i < 2; i++) begin
+        contexts[i] = 18'(random_word());
+        sources[i] = 18'(random_word());
+        tags[i] = 24'(random_word());
+      end
+      key_count = 1 + random_below(random_below(2) == 0 ? 3 : 6);
+      for (int k = 0; k < key_count; k++) begin
+        keys[k] = make_key(contexts[random_below(2)], sources[random_below(2)], tags[random_below(2)]);
+      end
+      for (int i = 0; i < sizes[s]; i++) begin
+        key = keys[random_below(key_count)];
+        src_wild = chance(wild_percent);
+        tag_wild = chance(wild_percent);
+        if (src_wild) begin
+          key[35:18] = 18'(random_word());
+        end
+        if (tag_wild) begin
+          key[59:36] = 24'(random_word());
+        end
+        post_stim.push_back(make_post(key, src_wild, tag_wild));
+      end
+    end
+    wait_quiet(30, 20 * BLOCKS * entries, "layout posts");
+    if (!post_full) begin
+      fail("matcher not full after posts into every free entry");
+    end
+  endtask
+
+  // Probe each live receive with headers that differ from its key in one chunk
+  // of a field it does not wildcard. The chunk takes the value that the entry's
+  // previous receive had there, when it differs, so stale plane bits show.
+  task automatic probe_near_misses();
+    receive_t targets[$];
+    logic [59:0] key;
+    logic [5:0] chunk;
+    bit wild;
+    targets = live_q;
+    foreach (targets[t]) begin
+      for (int c = 0; c < 10; c++) begin
+        wild = c >= 6 ? targets[t].tag_wild : (c >= 3 && targets[t].src_wild);
+        if (!wild) begin
+          key = header_for(targets[t]);
+          chunk = key[6*c +: 6];
+          if (targets[t].prior_known && targets[t].prior_key[6*c +: 6] != chunk) begin
+            chunk = targets[t].prior_key[6*c +: 6];
+          end else begin
+            chunk = chunk ^ 6'(1 + random_below(63));
+          end
+          key[6*c +: 6] = chunk;
+          hdr_stim.push_back(make_header(key, 0));
+        end
+      end
+    end
+    wait_quiet(30, 40 * targets.size() + 1000, "near misses");
+  endtask
+
+  bit stream_on = 1'b0;
+  bit stream_repeat = 1'b0;
+  int stream_miss_percent = 0;
+  int stream_block = 0;
+  logic [59:0] stream_key = '0;
+
+  function automatic int live_in_block(input int block);
+    int index;
+    for (int t = 0; t < 16; t++) begin
+      index = random_below(live_q.size());
+      if (live_q[index].block == block) begin
+        return index;
+      end
+    end
+    foreach (live_q[i]) begin
+      if (live_q[i].block == block) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Most headers repeat the last key or take another receive of the same block,
+  // so lookups issued back to back win its second and third candidates. Near
+  // misses in between vary how many of the two lookups before a hit won.
+  function automatic logic [59:0] stream_header_key();
+    int index;
+    int chunk;
+    logic [59:0] key;
+    if (!stream_repeat || chance(15)) begin
+      index = chance(5) ? -1 : live_in_block(stream_block);
+      if (index < 0) begin
+        index = random_below(live_q.size());
+        stream_block = live_q[index].block;
+      end
+      stream_key = header_for(live_q[index]);
+      stream_repeat = 1'b1;
+    end
+    key = stream_key;
+    if (chance(stream_miss_percent)) begin
+      chunk = random_below(3);
+      key[6*chunk +: 6] = key[6*chunk +: 6] ^ 6'(1 + random_below(63));
+    end
+    return key;
+  endfunction
+
+  always @(posedge clk) begin
+    if (stream_on && hdr_stim.size() < 4 && live_q.size() > 0) begin
+      hdr_stim.push_back(make_header(stream_header_key(), 0));
+    end
+  end
+
+  task automatic consume_all(input string what);
+    int guard;
+    guard = 0;
+    stream_repeat = 1'b0;
+    stream_miss_percent = random_below(40);
+    stream_on = 1'b1;
+    while (live_q.size() > 0) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 20 * BLOCKS * entries) begin
+        fail($sformatf("%0d receives still live after %0d cycles of headers (%s)", live_q.size(), guard, what));
+        finish_run();
+      end
+    end
+    stream_on = 1'b0;
+    wait_quiet(30, 4000, what);
+  endtask
+
+  // Fill every block and consume all receives with streams of headers. Every
+  // fourth round has wildcards with random bits in the wildcarded fields, and
+  // the round after it probes each receive with near misses before the streams.
+  task automatic fill_rounds(input int rounds);
+    int wild_percent;
+    watchdog_cycles = watchdog_cycles + rounds * 15 * BLOCKS * entries;
+
+    // A block frees only when its last consume is written, and a stream of
+    // hits queues consumes long enough to outlast the post_ready allowance.
+    check_post_ready_high = 1'b0;
+    res_mode = 0;
+    hdr_gap = 0;
+    hdr_idle_percent = 0;
+    post_gap = 0;
+    post_idle_percent = 0;
+    careful_fill = 1'b1;
+    phase("fill rounds: consume the receives left");
+    consume_all("receives left");
+    for (int round = 0; round < rounds; round++) begin
+      wild_percent = round % 4 == 0 ? 15 + random_below(30) : 0;
+      phase($sformatf("fill round %0d: every block, %0d%% wildcards", round, wild_percent));
+      fill_free_entries(wild_percent);
+      check_core_registers($sformatf("fill round %0d, full", round));
+      if (round % 4 == 1) begin
+        phase($sformatf("fill round %0d: near misses", round));
+        probe_near_misses();
+      end
+      phase($sformatf("fill round %0d: header streams", round));
+      consume_all($sformatf("fill round %0d", round));
+    end
+    check_core_registers("fill rounds end");
   endtask
 
   task automatic test_flush();
@@ -2682,6 +2889,7 @@ module tagus_prm_tb;
     wiggle_on = 1'b0;
     drain("random end");
     check_core_registers("random end");
+    fill_rounds(10);
     $display("random: %0d posts, %0d headers, %0d hits, %0d blocks emptied, %0d times full, %0d flushes",
              total_posts, total_headers, total_hits, blocks_emptied, full_events, flushes_done);
   endtask
