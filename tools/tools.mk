@@ -34,6 +34,9 @@ define pnr_run
 endef
 
 # Prove a placed netlist against the RTL: $(1) design, $(2) netlist, $(3) work folder.
+# A design with several clocks lists them in EQ_CLOCKS_<design>; the check of
+# glitches and crossings is then off, and crossings are left to sign-off.
+# EQ_RESETS_<design> names the reset inputs, held low for four ticks first.
 # The scan outputs leave both sides and scan_en is held low, because the chains
 # exist only in the netlist.
 define eq_run
@@ -48,9 +51,11 @@ define eq_run
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS_$(1)),'$(lib)'))]" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS_$(1)),'$(abspath $(lib))'))]" \
 	    "mode: replace" "golden_x: free" "coarse_cells: true" \
-	    "clock: ['clk']" "constants: {scan_en: 0}" \
+	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(or $(EQ_CLOCKS_$(1)),clk),'$(clock)'))]" \
+	    $(if $(word 2,$(EQ_CLOCKS_$(1))),"control_rule: off") "constants: {scan_en: 0}" \
+	    $(if $(EQ_RESETS_$(1)),"reset: {$(subst @,: ,$(subst $(space),$(comma) ,$(foreach reset,$(EQ_RESETS_$(1)),$(reset)@0)))}" "reset_cycles: 4") \
 	    "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: 1800" \
 	    "report_json: 'report.json'" > $(3)/job.yaml
 	cd $(3) && $(EQ_TOOL) --config job.yaml > eqcheck.log 2>&1; \
