@@ -59,3 +59,5 @@ signoff: handoff
 	    if ! sh -c "$$step"; then failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \
 	done; \
 	echo "signoff: $$failed step(s) failed"; test $$failed -eq 0
+EQ_CLOCKS_tagus_prm := clk ctl_clk
+EQ_RESETS_tagus_prm := rst_n ctl_rst_n
