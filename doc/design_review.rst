@@ -57,15 +57,18 @@ run that covers it. A row whose test or run has not been made yet says so.
      - medium
      - The plane and descriptor macros are clocked 30 to 60 ps ahead of the
        flops that drive them, with at most one hold cell planned per input.
-     - Hold-buffer area script after the clock tree and after routing (not
-       yet run).
+     - Hold-buffer area script after the clock tree and after routing:
+       0.46% in the partition and 6.72% at the top (runs ``prm_part-route-1``
+       and ``tagus_prm-route-1``). The plane macros are clocked only about
+       13 ps ahead at SS, less than planned.
    * - R6
      - Port registers 400 um apart, clocked 100 ps apart within the skew
        budget, fall outside the sign-off window around the mean arrival.
      - medium
      - The port registers of each clock are held within 30 ps of one target
        arrival at each level.
-     - Sign-off clocks check and the skew script (not yet run).
+     - Sign-off clocks check, passed at both levels; the port-register
+       spread is 8.3 ps in the partition and 26.7 ps at the top.
    * - S1
      - A core reset asserted 500 ps before an edge drops ``post_ready`` in
        the middle of a cycle. The neighbour can see the change inside its
@@ -93,7 +96,8 @@ run that covers it. A row whose test or run has not been made yet says so.
        draws the power of its own sign-off run, which includes its ten plane
        macros at 3 mW each from the partition's limits. The top grid is
        sized for four partitions.
-     - Whole sign-off runs of both levels (not yet run).
+     - The top's sign-off ir check, run with the partition's own measured
+       power: 0.91% against 2%.
    * - S4
      - The claim path from the top's winner register through the channel
        into the partition's decode and find-first has no timing split, and
@@ -103,4 +107,5 @@ run that covers it. A row whose test or run has not been made yet says so.
        enters a flop and every output leaves one. The partition's
        configuration holds its ports to 600 ps of outside delay on inputs
        and 700 ps on outputs, and the top's constraints use the same split.
-     - Partition and top sign-off timing; flat timing script (not yet run).
+     - Partition and top sign-off timing and the flat timing script, all
+       passed (run ``tagus_prm-route-1``).

@@ -9,30 +9,42 @@ the ingress, scheduler, block allocator, oldest-block select, four 256x128
 descriptor SRAMs, the result queue and an AXI4-Lite register file. It is built
 on ASAP7 with RVT and LVT cells only (no SLVT), at 833 MHz.
 
-<img src="runs/images/tagus_prm_place_1.png" width="260" alt="tagus_prm after placement">
+<img src="runs/images/tagus_prm_route_1.png" width="260" alt="tagus_prm after routing">
 
-**Status: not signed off.** Both levels are placed at full size. Clock trees,
-routing, GDS and whole sign-off runs are still open; `signoff/pending` lists
-every known miss.
+**Status: not signed off.** Both levels are routed to GDS at full size and
+have had one whole sign-off run each (runs `prm_part-route-1` and
+`tagus_prm-route-1`). Timing, clocks, electrical rules, routing, DRC, LVS,
+power, IR drop, equivalence and gate-level simulation passed at both levels.
+What is still open is listed in `signoff/pending`: the recorded figures of
+both levels, the top's levels check (which needs a whole partition run that
+passes), and the project's own equivalence run of the routed top, which ends
+undecided. The mutant and coverage misses of the first runs were closed by
+later bench work (mutants caught: 96.7% top, 100% partition).
+
+**RTL freeze:** declared at commit 292328f. Later RTL changes need a reason
+from a report, a review or a failing test, and a run record.
 
 ## Targets
 
+Figures come from the sign-off command's report of the run named, at SS with
+5% OCV, except where the run says otherwise.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 833 MHz (1.2 ns) | setup slack after placement: +75.3 ps (partition), +44.2 ps (top), ideal clocks | prm_part-place-1, tagus_prm-place-1 |
-| Posted-and-matched rate | at least 166 M/s | 166.7 M/s (unit smoke bench) | smoke bench |
-| Unmatched header rate | at least 830 M/s | 833.3 M/s (unit smoke bench) | smoke bench |
-| Header-to-result latency | at most 9 cycles | 9 cycles (unit smoke bench) | smoke bench |
-| SLVT instances | 0 | 0 in both synthesized netlists and placed partition | prm_part-place-1, tagus_prm-place-1 |
+| Core clock | 833 MHz (1.2 ns) | setup slack +91.0 ps (partition), +69.3 ps (top); hold +10.3 ps and +6.0 ps at FF | prm_part-route-1, tagus_prm-route-1 |
+| Posted-and-matched rate | at least 166 M/s | 166.7 M/s | bench `workload` |
+| Unmatched header rate | at least 830 M/s | 833.3 M/s | bench `miss_rate` |
+| Header-to-result latency | at most 9 cycles | 9 cycles | bench `latency` |
+| SLVT instances | 0 | 0 in every netlist and DEF checked | all runs |
 | Partition utilization | 54% at floorplan | 53.99% | prm_part-place-1 |
 | Partition aspect ratio | 1:1 to 1:2 | 1:1.77 (134.0 x 237.3 um core) | prm_part-place-1 |
 | Channel width | at most 12 um | 12.0 um | tagus_prm-place-1 |
-| Placed instances | about 114,000 | 98,956 before clock trees and hold repair (4 x 17,387 + 29,408) | prm_part-place-1, tagus_prm-place-1 |
-| Core insertion delay | at most 595 ps | not yet built | |
-| Control insertion delay | at most 714 ps | not yet built | |
-| Skew | at most 100 ps per domain | not yet built | |
-| Static IR drop | at most 3% per rail | not yet run | |
-| Hold buffers | under 10% of cell area | not yet run | |
+| Placed instances | about 114,000 | 90,729 without fill (4 x 17,572 + 20,441 top cells, of which 13,192 are taps) | prm_part-route-1, tagus_prm-route-1 |
+| Core insertion delay | at most 595 ps | 411 ps, flat across both levels | tagus_prm-route-1 |
+| Control insertion delay | at most 714 ps | 410 ps | tagus_prm-route-1 |
+| Skew | at most 100 ps per domain | 42.8 ps, flat across both levels | tagus_prm-route-1 |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | 0.25% partition, 0.91% top | prm_part-route-1, tagus_prm-route-1 |
+| Hold buffers | under 10% of cell area | 0.46% partition, 6.72% top | prm_part-route-1, tagus_prm-route-1 |
 
 ## Building and testing
 
@@ -56,7 +68,10 @@ against the RTL, and the sign-off command's early checks on both levels.
 |---|---|
 | `make place-prm_part`, `make place-tagus_prm` | synthesis to detailed placement for each level |
 | `make equiv-prm_part` | placed partition netlist against the RTL |
-| `make model` | both Murphi models (outside CI) |
+| `make gds-prm_part`, `make gds-tagus_prm` | clock tree, routing, fill and GDS of each level |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
+| `make model` | both Murphi models (outside CI; `make setup-model` installs the checker) |
 | `make test-unit` | unit benches of the partition, register file and top |
 
 ## Repository
