@@ -10,12 +10,12 @@ test-unit:
 	bash tests/unit/run_regfile.sh
 	bash tests/unit/run_top.sh
 
-# Hold the RTL and bench to sign-off's function checks
+# Hold the RTL and bench to sign-off's function checks, line and branch coverage included
 function-tagus_prm:
-	signoff run signoff/tagus_prm.toml --only lock,design,bench,mutants --out $(CI_OUT)/tagus_prm.function
+	signoff run signoff/tagus_prm.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tagus_prm.function
 
 function-prm_part:
-	signoff run signoff/prm_part.toml --only lock,design,bench --out $(CI_OUT)/prm_part.function
+	signoff run signoff/prm_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/prm_part.function
 
 # Judge constraints and taps before routing
 early-prm_part: place-prm_part
