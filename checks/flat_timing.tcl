@@ -290,8 +290,11 @@ proc clock_pin_of {inst} {
 }
 
 # Collect port registers
+# A register inside a partition that meets a top port directly, as the last
+# flop of a scan chain does, belongs to that partition's group, not the top's.
 proc note_port_register {group clock pin} {
     if {$clock eq "" || $pin eq ""} return
+    if {$group eq "top" && [level_of [get_full_name $pin]] ne "top"} return
     dict set ::port_registers $group [get_name $clock] [get_full_name $pin] 1
 }
 set port_registers {}
