@@ -59,8 +59,12 @@ run that covers it. A row whose test or run has not been made yet says so.
        flops that drive them, with at most one hold cell planned per input.
      - Hold-buffer area script after the clock tree and after routing:
        0.46% in the partition and 6.72% at the top (runs ``prm_part-route-1``
-       and ``tagus_prm-route-1``). The plane macros are clocked only about
-       13 ps ahead at SS, less than planned.
+       and ``tagus_prm-route-1``). The descriptor macros are clocked 41 to
+       59 ps ahead at SS. The plane macros are clocked only 1 to 10 ps ahead,
+       less than planned, because their clock pins lie up to 237 um from the
+       partition's clock root and no buffer chain from the root reached the
+       northern ones earlier than the tree's leaves (run
+       ``prm_part-cts-lead-1``).
    * - R6
      - Port registers 400 um apart, clocked 100 ps apart within the skew
        budget, fall outside the sign-off window around the mean arrival.

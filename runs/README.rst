@@ -58,3 +58,13 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 3,596
      - `tagus_prm-route-1 <tagus_prm-route-1.rst>`_
+   * - prm_part-cts-lead-1
+     - partition
+     - clock tree (experiment, not kept)
+     - +91.5 to +96.7 (tree, three of four tries)
+     - 0
+     - +6.0 to +9.6 (FF, tree, three of four tries)
+     - not routed
+     - not routed
+     - 
+     - `prm_part-cts-lead-1 <prm_part-cts-lead-1.rst>`_
