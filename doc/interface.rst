@@ -270,7 +270,8 @@ A flush is requested by writing 1 to CONTROL.FLUSH. It runs in this order:
 4. ``hdr_ready`` and ``post_ready`` rise again. STATUS.FLUSHING is 1 from
    step 1 until this point.
 
-A second flush request while one is running is absorbed into it.
+A second flush request while one is running is absorbed into it and does
+not lengthen it.
 
 Register file
 -------------

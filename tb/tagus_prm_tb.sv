@@ -2356,6 +2356,47 @@ module tagus_prm_tb;
     stop_traffic();
     drain("flush end");
     check_core_registers("flush end");
+
+    phase("flush: a second request during the plane clear");
+    check_absorbed_flush();
+    check_core_registers("flush, after the absorbed requests");
+  endtask
+
+  // An absorbed request joins the running flush, so on an idle core that
+  // flush ends no later than a lone one. A request that started the sequence
+  // over would run the plane clear again and hold the readies low for longer.
+  task automatic check_absorbed_flush();
+    int lone_length;
+    int flushes_before;
+    int delays[2] = '{8, 30};
+
+    // time a lone flush
+    drain("before the lone flush");
+    request_flush();
+    wait_running(1000, "lone flush");
+    lone_length = flush_length;
+    $display("lone flush on an idle core: %0d cycles", lone_length);
+
+    // repeat it with a second request part way through
+    foreach (delays[d]) begin
+      drain("before the absorbed request");
+      flushes_before = flushes_done;
+      request_flush();
+      wait_cycles(delays[d]);
+      if (flushes_done != flushes_before) begin
+        fail($sformatf("flush ended within %0d cycles of its write response, before the second request", delays[d]));
+      end
+      request_flush();
+      wait_running(1000, "flush with a second request");
+      $display("flush with a second request %0d cycles after the response: %0d cycles", delays[d], flush_length);
+      if (flushes_done != flushes_before + 1) begin
+        fail($sformatf("a request during a flush gave %0d flushes, expected 1", flushes_done - flushes_before));
+      end
+      // Allow one ctl_clk cycle, because the requests cross from the control clock.
+      if (flush_length > lone_length + 2) begin
+        fail($sformatf("flush with a second request took %0d cycles, a lone flush %0d", flush_length, lone_length));
+      end
+    end
   endtask
 
   // Assert or release a reset part way through a clk cycle
