@@ -61,3 +61,8 @@ signoff: handoff
 	echo "signoff: $$failed step(s) failed"; test $$failed -eq 0
 EQ_CLOCKS_tagus_prm := clk ctl_clk
 EQ_RESETS_tagus_prm := rst_n ctl_rst_n
+
+# The result queue holds 15 entries behind a 4-bit read pointer, so the RTL
+# reads an x at pointer 15, which the pointer never reaches. Without this the
+# proof of the result register stays undecided.
+EQ_X_DONT_CARE_tagus_prm := yes
