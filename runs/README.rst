@@ -68,3 +68,23 @@ Area is standard-cell area without macros.
      - not routed
      - 
      - `prm_part-cts-lead-1 <prm_part-cts-lead-1.rst>`_
+   * - prm_part-signoff-2
+     - partition
+     - GDS and whole sign-off, final bench
+     - +91.0 (sign-off)
+     - 0
+     - +10.3 (FF, sign-off)
+     - none
+     - 0 (router), 0 (drc)
+     - 1,803
+     - `signoff-2 <signoff-2.rst>`_
+   * - tagus_prm-signoff-2
+     - top
+     - GDS and whole sign-off, final bench
+     - +69.3 (sign-off), +67.4 (flat)
+     - 0
+     - +6.0 (FF, sign-off)
+     - none
+     - 0 (router), 0 (drc)
+     - 3,596
+     - `signoff-2 <signoff-2.rst>`_
