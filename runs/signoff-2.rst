@@ -100,25 +100,25 @@ are kept with the tools' log excerpts.
 Clean checkout
 --------------
 
-``make signoff`` then ran on a fresh clone of commit 378964a with an empty
-build folder and an empty home, in 26 min 34 s. It rebuilt both levels to
-GDS (byte for byte the same GDS as above), wrote the hand-off files, and ran
-every step without a failure:
+``make signoff`` then ran on a fresh clone of commit 6dce99f with an empty
+build folder and an empty home, in 27 min 49 s. It rebuilt both levels to
+GDS, byte for byte the same GDS as above, and wrote the hand-off files. Every
+step passed, and the make target reported no failed step:
 
 .. code-block:: text
 
    SIGNOFF PASS prm_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS tagus_prm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   equiv-final-prm_part   equivalent
-   equiv-final-tagus_prm  equivalent, with the RTL's x as a don't-care
-   scan_shift: PASS (chains 0 to 11 end to end, 719 and 1477 or 1478 edges)
+   scan_shift: PASS
    xprop: PASS
    flat_timing: PASS
-   check_floorplan: PASS (0 failed), check_slvt: PASS on both levels' final DEF and netlist
+   check_floorplan: PASS (0 failed)
    signoff: 0 step(s) failed
 
-The record check passes there too, because ``runs/signoff.csv`` already
-holds these figures.
+Both equivalence steps proved the routed netlists equal to the RTL, the top
+with the don't-care above. ``check_slvt`` passed on both levels' final DEF
+and netlist. The record check passes there too, because
+``runs/signoff.csv`` already holds these figures.
 
 .. image:: images/tagus_prm_signoff_2.png
    :width: 360
