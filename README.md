@@ -16,8 +16,10 @@ on the partition (27 checks) and on the top (29 checks, the levels check
 included) in run `signoff-2`, at every corner in both modes, and
 `signoff/pending` is empty. The project's own checks passed on the same
 layout: flat timing across both levels, the clock-tree, port-register,
-hold-buffer, floorplan and SLVT scripts, and the equivalence of the routed
-top with its RTL. What is still open is listed below.
+hold-buffer, floorplan and SLVT scripts, the scan shift and four-state reset
+simulations, and the equivalence of both levels' routed netlists with their
+RTL. `make signoff` passed all of this from a clean clone, with the same GDS.
+What is still open is listed below.
 
 - The plane macros are clocked only 1 to 10 ps ahead of the flops that drive
   them, against the plan's 30 to 60 ps. Hold closes with 0.46% hold cells,
