@@ -120,6 +120,17 @@ with the don't-care above. ``check_slvt`` passed on both levels' final DEF
 and netlist. The record check passes there too, because
 ``runs/signoff.csv`` already holds these figures.
 
+Release bars
+------------
+
+Both levels were then run whole once more with ``--release`` on commit
+20fdcf5, on the main tree's build (the same GDS), and both passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS prm_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS tagus_prm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 .. image:: images/tagus_prm_signoff_2.png
    :width: 360
 
