@@ -18,7 +18,8 @@ included) in run `signoff-2`, at every corner in both modes, and
 layout: flat timing across both levels, the clock-tree, port-register,
 hold-buffer, floorplan and SLVT scripts, the scan shift and four-state reset
 simulations, and the equivalence of both levels' routed netlists with their
-RTL. `make signoff` passed all of this from a clean clone, with the same GDS.
+RTL. `make signoff` passed all of this from a clean clone, with the same GDS,
+and both levels also pass the sign-off command's release bars (`--release`).
 What is still open is listed below.
 
 - The plane macros are clocked only 1 to 10 ps ahead of the flops that drive
