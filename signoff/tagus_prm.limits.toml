@@ -67,6 +67,11 @@ modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# outline of the 2 x 2 partition array with its 12 um channels and the two strips, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 194000
+
 # sustained posted-and-matched messages, millions per second
 [[goal]]
 figure = "bench_match_rate_mps"
