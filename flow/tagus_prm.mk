@@ -178,3 +178,11 @@ test-checks-tagus_prm:
 	    tests/cases/clocks_control_apart.tsv > /dev/null; then \
 	    echo "check_clock_tree passed a control clock far from the core clock"; exit 1; fi
 	@echo "check_clock_tree refused tests/cases/clocks_control_apart.tsv"
+
+# Cells and vertical routes in each strip of the final layout
+$(TOP_BUILD)/reports/final.strips.rpt: $(TOP_LAYOUT)/final.odb flow/tagus_prm/strip_report.tcl flow/tagus_prm/settings.tcl
+	$(call pnr_run,tagus_prm,flow/tagus_prm/strip_report.tcl)
+	@cat $@
+
+.PHONY: report-strips
+report-strips: $(TOP_BUILD)/reports/final.strips.rpt
