@@ -55,16 +55,17 @@ run that covers it. A row whose test or run has not been made yet says so.
      - Hold repair on the 2,640 plane-macro inputs of a partition, at three
        buffers each, exceeds the 10% hold-buffer limit.
      - medium
-     - The plane and descriptor macros are clocked 30 to 60 ps ahead of the
-       flops that drive them, with at most one hold cell planned per input.
-     - Hold-buffer area script after the clock tree and after routing:
-       0.46% in the partition and 6.72% at the top (runs ``prm_part-route-1``
-       and ``tagus_prm-route-1``). The descriptor macros are clocked 41 to
-       59 ps ahead at SS. The plane macros are clocked only 1 to 10 ps ahead,
-       less than planned, because their clock pins lie up to 237 um from the
-       partition's clock root and no buffer chain from the root reached the
-       northern ones earlier than the tree's leaves (run
+     - Planned: the plane and descriptor macros clocked 30 to 60 ps ahead of
+       the flops that drive them, with at most one hold cell per input.
+       Built: the descriptor macros are hung on the register tree 41 to
+       59 ps ahead at SS. The plane macros keep the tree builder's inside
+       delay and are only 1 to 10 ps ahead, because their clock pins lie up
+       to 237 um from the partition's clock root and no buffer chain from
+       the root reached the northern ones before the tree's leaves (run
        ``prm_part-cts-lead-1``).
+     - Hold-buffer area script after routing: 0.46% in the partition and
+       6.72% at the top, and hold slack at FF of +10.3 ps and +6.0 ps (run
+       ``signoff-2``).
    * - R6
      - Port registers 400 um apart, clocked 100 ps apart within the skew
        budget, fall outside the sign-off window around the mean arrival.
@@ -73,6 +74,17 @@ run that covers it. A row whose test or run has not been made yet says so.
        arrival at each level.
      - Sign-off clocks check, passed at both levels; the port-register
        spread is 8.3 ps in the partition and 26.7 ps at the top.
+   * - Size
+     - The plan's size, about 26,000 placed instances a partition and
+       114,000 in all, is not reached at any allowed ``ENTRIES``.
+     - low
+     - ``ENTRIES`` stays at 256, its largest setting. The state lives in the
+       plane and descriptor macros, so little logic surrounds them, and the
+       design is not padded. A partition has 17,572 placed instances and the
+       design 90,729. The outlines were sized from the measured cell area.
+     - Runs ``prm_part-place-1``, ``prm_part-route-1`` and
+       ``tagus_prm-route-1``; sign-off's size limits (run
+       ``signoff-2``).
    * - S1
      - A core reset asserted 500 ps before an edge drops ``post_ready`` in
        the middle of a cycle. The neighbour can see the change inside its

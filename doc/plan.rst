@@ -9,10 +9,18 @@ posts and headers on its west edge, keeps the buffer descriptors, picks the
 oldest match across the four blocks and returns results on its east edge.
 
 The block is built on ASAP7 with RVT and LVT cells only, because the product
-has dropped the SLVT implant mask. It runs at 833 MHz (1.2 ns) and has about
-114,000 placed instances and 44 SRAM macros. What you see at the ports and
-registers is specified in the interface page. This page gives the structure,
-floorplan, clocking and budgets behind it.
+has dropped the SLVT implant mask. It runs at 833 MHz (1.2 ns) and has 44 SRAM
+macros. What you see at the ports and registers is specified in the interface
+page. This page gives the structure, floorplan, clocking and budgets behind
+it, with the figures measured on the built design.
+
+The statement of work estimated about 26,000 placed instances per partition
+and 114,000 in all. As built, a partition has 17,572 placed instances and the
+whole design 90,729, of which 13,192 are taps and endcaps at the top (runs
+``prm_part-route-1`` and ``tagus_prm-route-1``, fill not counted). The state
+of the matcher lives in the plane macros and the descriptor store, so little
+logic surrounds them, and ``ENTRIES`` is already at its largest setting (see
+Units). The size is not padded to reach the estimate.
 
 Matching structure
 ------------------
@@ -188,8 +196,11 @@ Units
      - three lowest set bits of the candidate vector
 
 Entries per block is ``ENTRIES`` in ``prm_pkg``, 256 by default. The range
-192 to 256 is allowed, and the value is set from the first synthesis so that a
-partition comes nearest 26,000 placed instances.
+192 to 256 is allowed, and the value was to be set from the first synthesis so
+that a partition comes nearest 26,000 placed instances. At 256, the largest
+setting, the placed partition has 17,387 instances before the clock tree and
+17,572 after routing, and no setting in the range comes nearer, so
+``ENTRIES`` is 256 (run ``prm_part-place-1``).
 
 Clocks and resets
 -----------------
@@ -233,15 +244,38 @@ budget is split into 300 ps at the top (pin to partition clock pins) and
 250 ps inside a partition, which leaves 45 ps. Skew is at most 100 ps in each
 domain, measured flat across both levels.
 
-The plane and descriptor macros are clocked 30 to 60 ps ahead of the flops
-that drive them. Their inputs need 50 ps of hold at every corner (the macros
-have a typical view only), and this early clock also helps their read paths.
+The macro inputs need 50 ps of hold at every corner (the macros have a
+typical view only), so the plan clocked the plane and descriptor macros 30 to
+60 ps ahead of the flops that drive them, with at most one hold cell planned
+per input.
+
+At the top this was built. The descriptor macros are taken off the tree before
+it is built and then hung on the register-tree net that clocks them 41 to
+59 ps ahead of their drivers at SS and 26 to 30 ps at FF (run
+``tagus_prm-route-1``).
+
+In the partition the tree builder's own inside delay of the macro clock pins
+was kept, and it clocks the plane macros only 1 to 10 ps ahead of their
+drivers. The partition's clock pin and the tree's root are at its south edge,
+and each macro's clock pin is at the macro's north corner, up to 237 um from
+the root. Run ``prm_part-cts-lead-1`` hung the macros on buffer chains of two
+to six buffers from the root, and none reached the northern macros before
+the tree's own leaves, which clock their drivers at about 220 ps at SS. A
+lead there needs later flops, and the 250 ps inside a partition leaves no room
+for that. Hold closes without the lead: the partition has hold cells at 0.46%
+of its cell area and +10.3 ps of hold slack at FF, and the top +6.0 ps (run
+``signoff-2``).
 
 Floorplan
 ---------
 
 Partition
 ~~~~~~~~~
+
+The plan sized the partition from an estimate of about 3,500 um2 of cells,
+which gave a core of about 35,300 um2 (about 141 x 250 um). The first
+synthesis gave 1,613 um2, and the outline below was sized from that figure
+(run ``prm_part-place-1``).
 
 .. list-table::
    :header-rows: 1
@@ -255,18 +289,27 @@ Partition
    * - Macro area
      - 15,560 um2
      - 10 x 1,556 um2
-   * - Cell area
-     - about 3,500 um2
-     - first synthesis (the run records give the measured figure)
+   * - Cell area at the floorplan
+     - 1,613 um2
+     - first synthesis
    * - Core area
-     - about 35,300 um2
-     - (15,560 + 3,500) / 0.54
+     - 31,800 um2
+     - (15,560 + 1,613) um2 / 0.54
    * - Core outline
-     - about 141 x 250 um
-     - two macro columns and a 74 um spine; height from the area
-   * - Aspect ratio
-     - about 1.8
-     - within the required 1 to 2
+     - 134.0 x 237.3 um
+     - aspect ratio 1.77, chosen so that the height just holds the five
+       macro rows, 5 x (46.8 + 0.096) um, above a 2 um strip; the spine
+       between the two macro columns is 67.5 um
+   * - Utilization at the floorplan
+     - 53.99%
+     - run ``prm_part-place-1``
+   * - Die
+     - 136.2 x 239.5 um, 32,616 um2
+     - core and a margin of 1.08 um on each side; the outline goal is at
+       most 32,700 um2, and the aspect ratio is within the required 1 to 2
+   * - Cell area after routing
+     - 1,803 um2
+     - taps, clock tree, hold cells and repair add 12% (run ``signoff-2``)
 
 The ten plane macros stand in five rows of two, flush with the west and east
 core edges. The macro pins lie on the macros' west edge, so the west column is
@@ -296,8 +339,78 @@ descriptors run along the centre channel, about 300 nets over at most 250 um.
 That fills 55 to 70% of the channel's horizontal tracks, so its global-route
 overflow is watched from the first route. If it overflows, the descriptor
 moves to a route south of the array with pipeline flops, because its write has
-five slots of slack. The die is about 400 x 520 um. Signals route on M1 to
-M7, power on M8 and M9.
+five slots of slack. A trial global route used 50 to 55% of the channel's
+horizontal tracks, and the descriptor stayed in the channel (run
+``tagus_prm-place-1``). Signals route on M1 to M7, power on M8 and M9.
+
+The plan put the die at about 400 x 520 um. It follows from the partition
+outline and the strips below, rounded up to the placement grid, and comes
+out at 389.2 x 497.3 um, or 193,581 um2, against the outline goal of at most
+194,000 um2. The height is two partitions, the channel, two macro halos of
+2 um and two core margins of 1.08 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Across the die, west to east
+     - Width
+     - Derivation
+   * - West strip
+     - 56 um
+     - see below; about 35 um of it is margin
+   * - Partitions and channel
+     - 284.4 um
+     - 2 x 136.2 um and the 12 um channel
+   * - Macro gap
+     - 4 um
+     - the partitions' and the descriptor macros' halos of 2 um, so no row
+       of cells is left between them
+   * - Descriptor macros
+     - 16.7 um
+     - ``fakeram_256x128``, one column
+   * - Result strip
+     - 28 um
+     - see below; about half of it is margin
+
+``make report-strips`` measures what each strip holds in the final layout.
+In run ``signoff-2`` it gave these figures. The cell width is the strip's
+logic cells at the placement density of 0.60, spread over the height they
+occupy. The route width is the vertical tracks on M3, M5 and M7 (48.2 a
+micron after the global router's 25% reserve) that the nets lying wholly in
+the strip need at their busiest horizontal cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Width inside the core
+     - Logic cells
+     - Cell width
+     - Nets at the busiest cut
+     - Route width
+   * - West
+     - 54.9 um
+     - 1,469 um2 over 264 um
+     - 9.3 um
+     - 545
+     - 11.3 um
+   * - Result
+     - 27.1 um
+     - 896 um2 over 406 um
+     - 3.7 um
+     - 399
+     - 8.3 um
+
+The cells and the vertical routes use largely different layers, so the west
+strip needs about 20 um and the result strip about 12 um. The result strip
+keeps its width because the descriptor macros' pin face is the tightest spot
+of the top's global route (117% in run ``tagus_prm-place-1``), and every
+read and write of the four macros turns there. The west strip's remaining
+35 um is a margin with no cause in the layout: the width was set with the
+partition flow, before the top was first synthesized, and the outline was
+frozen with the RTL at that width. Its north half holds no logic.
+Taking it out would save about 17,000 um2, or 9% of the die, for a new top
+layout and sign-off run.
 
 Budgets
 -------
