@@ -1,118 +1,495 @@
 Tagus-PRM integration notes
 ===========================
 
-Tagus-PRM is delivered as one hard block, ``tagus_prm``, with the four
-partitions already placed inside it. You integrate it as a macro with its own
-power grid up to M9. This page lists what the chip needs to know about its
-edges, clocks, resets, power and test. The behaviour at the ports is given
-in the interface page.
+Tagus-PRM is delivered as one hard block, ``tagus_prm``, with the four copies
+of its partition ``prm_part`` and its four descriptor SRAMs already placed
+inside it. You place it as a macro, connect its supply straps on M9, and
+balance your clock trees against its insertion delay. The behaviour at its
+ports is given in *Tagus-PRM interface*.
 
-Views
------
+Every figure on this page was measured on the signed-off layouts of run
+``signoff-2``, and each table says what it was read from. Where a figure was
+not measured, the page says so.
 
-``make handoff`` writes the hand-off views of both levels into
-``build/handoff/``: GDS, abstract LEF, Liberty at the slow, typical and fast
-corners, the final netlist, SPEF, and the SDC of each mode. The partition's
-views are included because the top's netlist instantiates ``prm_part``.
+Hand-off kit
+------------
 
-Every view is built from the SLVT-free setup, and the block contains no SLVT
-cell. The SRAM timing rests on the kit's typical-only SRAM model with a 10%
-derate, so the SRAM path figures are estimates.
+``make handoff`` writes the kit into ``build/handoff/``. It holds both levels,
+because the top's netlist and parasitics instantiate ``prm_part``. The
+manifest lists each file of the kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - GDS
+     - Layout for the chip merge. The SRAM macros are empty cells in it.
+   * - LEF
+     - Abstract for placement and routing.
+   * - Liberty, slow, typical and fast
+     - Timing model of the block for chip-level timing.
+   * - Routed netlist
+     - Timing and gate-level simulation.
+   * - LVS netlist
+     - The routed netlist with physical cells and supply connections.
+   * - SPEF
+     - Parasitics of the routed layout. They were extracted with the kit's
+       single set of extraction rules, and the same SPEF serves the slow,
+       typical and fast corners.
+   * - SDC, ``func`` and ``shift``
+     - Stand-alone constraints of each mode, generated from the block's
+       constraints.
+   * - MANIFEST
+     - Every file of the kit, listed.
+
+The block uses RVT and LVT cells only. The project's SLVT check passed on
+the final DEF and netlist of both levels (run ``signoff-2``).
+
+Outline
+-------
+
+Both levels have their origin at the lower-left corner of the die. The DEF
+die area, the LEF abstract (``FOREIGN`` at 0 0, no origin offset) and the GDS
+boundary (layer 235/0) all start at (0, 0). The GDS database unit is
+0.25 nm.
+
+.. list-table:: Outline and placement (DEF, LEF and GDS of run ``signoff-2``)
+   :header-rows: 1
+
+   * - Level
+     - Size (um)
+     - Die area (um2)
+     - Placement
+   * - ``tagus_prm``
+     - 389.232 x 497.340
+     - 193,580.6
+     - placed by you
+   * - ``prm_part``
+     - 136.188 x 239.490
+     - 32,615.7
+     - ``u_part0`` at (56.016, 254.670) N, ``u_part1`` at (204.192, 254.670)
+       N, ``u_part2`` at (56.016, 3.180) FS, ``u_part3`` at (204.192, 3.180)
+       FS
+   * - ``fakeram_256x128``
+     - 16.720 x 84.000
+     - 1,404.5
+     - four, FN, at x 344.376 and y 60.576, 144.672, 268.704 and 352.800
+
+The top routes its signals up to M7 and each partition up to M6. The
+top's abstract blocks M1 to M9 over the whole outline, so none of your
+signals can cross the block.
 
 Pins
 ----
 
-.. list-table::
+The pins were placed by the router's pin placer, which orders them by their
+wiring and not by bit. Each signal pin is a 0.084 x 0.024 um shape at the die
+edge, at a pitch of at least 0.096 um. The north edge has no pins.
+
+.. list-table:: Pins of ``tagus_prm`` (DEF ``PINS`` section, run ``signoff-2``)
    :header-rows: 1
 
-   * - Edge
+   * - Interface
      - Ports
-   * - West
-     - ``hdr_*`` and ``post_*``, centred on the block's horizontal centre
-       line, next to the receive pipeline
-   * - East
-     - ``res_*``, next to the completion engine
-   * - South
-     - ``axi_*``, ``ctl_clk``, ``ctl_rst_n`` at the south-west corner;
-       ``scan_*`` at the south end of the column channel
-   * - West, at the centre channel
-     - ``clk`` and ``rst_n``
+     - Edge
+     - Layer
+     - Position and order along the edge (um)
+   * - Header
+     - ``hdr_*``, 78 pins
+     - West
+     - M4
+     - y 235.452 to 258.588, interleaved with ``post_*``
+   * - Post
+     - ``post_*``, 192 pins
+     - West
+     - M4
+     - y 235.548 to 261.276, except ``post_valid`` at 138.684 and
+       ``post_ready`` at 141.564
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - West
+     - M4
+     - y 244.764 and 245.436, among the header and post pins
+   * - Result
+     - ``res_*``, 157 pins
+     - East
+     - M4
+     - y 223.932 to 259.356
+   * - Register file
+     - ``axi_*``, 106 pins
+     - South
+     - M5
+     - x 40.092 to 55.068
+   * - Control clock and reset
+     - ``ctl_clk``, ``ctl_rst_n``
+     - South
+     - M5
+     - x 45.372 and 44.508, among the ``axi_*`` pins
+   * - Scan
+     - ``scan_in[11:0]``, ``scan_out[11:0]``, ``scan_en``
+     - South
+     - M5
+     - x 182.268 to 214.140 in three groups: chains 0, 1, 4 and 5 with
+       ``scan_en`` at 182.268 to 183.036, chains 8 to 11 (less
+       ``scan_in[9]``) at 183.132 to 195.516, and chains 2, 3, 6 and 7 with
+       ``scan_in[9]`` at 213.276 to 214.140
+   * - Supply
+     - ``VDD``, ``VSS``
+     - whole area
+     - M9
+     - 36 vertical straps of each net, 1.6 um wide, from y 1.071 to 496.269.
+       ``VDD`` straps are centred at x = 6.28 + 10.8k and ``VSS`` straps at
+       x = 3.08 + 10.8k (k = 0 to 35).
 
-Signals use M1 to M7 inside the block. Keep chip routing over the block to
-M8 and above only where the block's power straps leave room.
+Note that ``post_valid`` and ``post_ready`` sit about 94 um south of the rest
+of the post interface. The exact position of every pin is in the LEF.
 
-Timing budgets
---------------
+The M9 straps are the block's only supply pins. Connect your grid to them
+from above. Inside the block, M8 straps cross them, M7 straps reach the
+partitions' M6 supply pins, and M5 straps reach the descriptor SRAMs' M4
+supply pins.
 
-The block closes with these outside delays, counted from the mean clock
-arrival at its port registers. Your side must fit in them.
+.. list-table:: Pins of ``prm_part``, before placement in the top (DEF ``PINS`` section, run ``signoff-2``)
+   :header-rows: 1
 
-.. list-table::
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Position along the edge (um)
+   * - Command
+     - ``cmd_*``, 74 pins
+     - South
+     - M5
+     - x 36.396 to 98.700
+   * - Claim
+     - ``claim_*``, 9 pins
+     - South
+     - M5
+     - x 56.748 to 67.596
+   * - Candidates
+     - ``cand_*``, 28 pins
+     - South
+     - M5
+     - x 54.636 to 76.236
+   * - Clock and reset
+     - ``clk``, ``rst_n``
+     - South
+     - M5
+     - x 67.788 and 58.092
+   * - Scan
+     - ``scan_in[1:0]``, ``scan_out[1:0]``, ``scan_en``
+     - South
+     - M5
+     - x 63.660 to 99.660
+   * - Supply
+     - ``VDD``, ``VSS``
+     - across the width
+     - M6
+     - 44 horizontal straps of each net, 0.288 um wide, at a 5.4 um pitch
+
+The south copies ``u_part2`` and ``u_part3`` are mirrored, so the pins of all
+four copies face the centre channel.
+
+Clocks
+------
+
+The table gives the clock arrival at every sink, from the block's clock pin,
+measured flat across both levels by the project's flat timing check
+(``make flat-timing``) on the layouts of run ``signoff-2``. Ranges are the
+latest arrivals, with the constraints' 5% late derate. The port register rows
+give the mean of early and late arrival at the registers that meet the ports,
+which is the point from which the port budgets below are counted. Balance
+your neighbours' trees against those rows.
+
+.. list-table:: Clock insertion delay (flat timing, run ``signoff-2``)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS (ps)
+     - FF (ps)
+     - Cap (ps)
+   * - ``clk``
+     - 5,788 flops of the top
+     - 368.6 to 411.4
+     - 237.5 to 254.7
+     - 595
+   * - ``clk``
+     - 5,752 flops in the partitions
+     - 371.7 to 397.9
+     - 223.9 to 247.5
+     - 595
+   * - ``clk``
+     - 40 plane SRAMs
+     - 364.4 to 384.6
+     - 218.2 to 241.5
+     - 595
+   * - ``clk``
+     - 4 descriptor SRAMs
+     - 327.4 to 360.2
+     - 209.5 to 223.2
+     - 595
+   * - ``ctl_clk``
+     - 125 flops
+     - 407.6 to 409.7
+     - 213.6 to 215.6
+     - 714
+   * - ``clk``
+     - 2,061 port registers of the top, mean
+     - 370.2, all within 23.6
+     - 228.0, all within 7.5
+     -
+   * - ``ctl_clk``
+     - 124 port registers, mean
+     - 384.6, all within 1.0
+     - 202.4, all within 0.9
+     -
+
+The skew of ``clk`` is 42.8 ps at SS and 30.8 ps at FF over its 11,540 flops,
+and 83.9 ps and 45.2 ps with the SRAMs included. The skew of ``ctl_clk`` is
+2.1 ps and 2.0 ps over its 125 flops. The limit is 100 ps per clock. The
+sign-off of the top alone, which sees each partition through its Liberty
+view, puts the mean arrival at the ``clk`` port registers at 387.4 ps (SS)
+and 241.0 ps (FF), and at the ``ctl_clk`` port registers at 383.8 ps and
+202.0 ps.
+
+``ctl_clk`` (2.4 ns) must be divided from ``clk`` (1.2 ns) outside the block,
+with each rising edge of ``ctl_clk`` on every second rising edge of ``clk``,
+as *Tagus-PRM interface*, section "Clocks and resets", states. The block
+times the paths between the two clocks as synchronous, with both clocks
+starting at 0 and no offset between their pins. Any skew between the
+``clk`` and ``ctl_clk`` pins therefore comes out of the hold slack between
+the two clocks. A flat timing session on the layouts of run ``signoff-2``
+measured these margins, the same in both modes:
+
+.. list-table:: Hold slack between the clocks (flat timing, run ``signoff-2``)
+   :header-rows: 1
+
+   * - Paths
+     - Cut by
+     - Hold slack
+   * - ``clk`` flops to ``ctl_clk`` flops
+     - ``ctl_clk`` later than ``clk``
+     - 49.4 ps (SS), 54.4 ps (FF)
+   * - ``ctl_clk`` flops to ``clk`` flops, on scan chain 9
+     - ``ctl_clk`` earlier than ``clk``
+     - 216.5 ps (SS), 53.2 ps (FF)
+   * - ``ctl_clk`` flop to ``scan_out[9]``, timed against ``clk``
+     - ``ctl_clk`` earlier than ``clk``
+     - 134.6 ps (SS), 35.7 ps (FF)
+
+Keep the skew between the two pins well under these margins. In shift mode
+both clocks run at the same 10 ns period with aligned rising edges.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's port registers (the port register rows above). Your
+side must fit in it. Every minimum delay is 0 ps, so your inputs must not
+change before the clock reaches the block's port registers, and the block's
+outputs may change as soon as it does.
+
+.. list-table:: Port budgets (block constraints and sign-off limits, run ``signoff-2``)
    :header-rows: 1
 
    * - Ports
+     - Mode
      - Clock
-     - Outside delay
+     - Outside delay, inputs and outputs
    * - ``hdr_*``, ``post_*``
-     - ``clk``
-     - 480 ps, inputs and outputs
+     - func
+     - ``clk``, 1.2 ns
+     - 480 ps
    * - ``res_*``
-     - ``clk``
-     - 600 ps, inputs and outputs
+     - func
+     - ``clk``, 1.2 ns
+     - 600 ps
    * - ``axi_*``
-     - ``ctl_clk``
-     - 1,300 ps, inputs and outputs
-   * - ``scan_*``
-     - shift clock, 10 ns
-     - 4 ns
+     - func
+     - ``ctl_clk``, 2.4 ns
+     - 1,300 ps
+   * - ``scan_in``, ``scan_out``
+     - func
+     - ``clk``, 1.2 ns
+     - 100 ps, nominal, because no function data passes
+   * - every functional and scan port
+     - shift
+     - ``clk`` or ``ctl_clk``, 10 ns
+     - 4,000 ps
+   * - ``rst_n``, ``ctl_rst_n``
+     - func and shift
+     - none
+     - no outside budget. The path from the pin to its synchronizer is
+       bounded to one period (1.2 ns, 2.4 ns, and 10 ns in shift), and hold
+       is not checked.
+   * - ``scan_en``
+     - func and shift
+     - none
+     - held at 0 (func) or 1 (shift), so no path from it is timed
 
-Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
-Every result output and every ready output comes straight from a flop.
+Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
+with a 4 fF load, in both modes. The ready and result outputs come straight
+from flops. With these budgets the worst flat setup slack is +67.4 ps at SS,
+on ``res_ready`` into the result register, and the worst hold slack is
++5.9 ps at FF, on ``axi_wdata[0]`` into the register file.
 
-Clocks and resets
------------------
+Resets and flush
+----------------
 
-``clk`` (1.2 ns) and ``ctl_clk`` (2.4 ns) must come from one source, with each
-rising edge of ``ctl_clk`` on every second rising edge of ``clk``, because the
-block times paths between them as synchronous. The insertion delay inside the
-block is at most 595 ps for ``clk`` and 714 ps for ``ctl_clk``, to every flop
-and macro; balance your neighbours' trees to it.
+The rules for each reset alone, for flush and for the first access after a
+reset are given in *Tagus-PRM interface*, sections "Clocks and resets" and
+"Plane clear and flush". For integration they mean the following.
 
-``rst_n`` and ``ctl_rst_n`` may be driven asynchronously. Each is synchronized
-inside the block by two flops of its own clock, for assertion as well as
-release, so the block leaves reset and enters it two clock edges after the
-pin changes. Either clock must run for its reset to take effect.
+- ``rst_n`` and ``ctl_rst_n`` may come from any source, asynchronously. Each
+  is synchronized by two flops of its own clock for assertion and release, so
+  its clock must run while the reset is low, and a pulse that spans no rising
+  edge of that clock is missed.
+- A core reset discards every posted receive, queued operation and queued
+  result. Headers accepted before it get no result, so your receive pipeline
+  and completion engine must treat them as lost, and software must post its
+  receives again. The register file keeps its settings and AXI accesses still
+  complete.
+- After a core reset, ``hdr_ready`` and ``post_ready`` rise only when the
+  plane clear ends, 64 ``clk`` cycles after the synchronized release in run
+  ``signoff-2``'s bench. Wait for the ready outputs rather than counting
+  cycles.
+- A control reset drops any AXI transaction in progress without a response,
+  so your AXI master must be reset by the same ``ctl_rst_n``. A flush request
+  that the core has not yet acknowledged is dropped, so software must request
+  it again after the reset (STATUS.FLUSHING shows whether a flush is
+  running). Matching carries on.
+- During a flush, ``hdr_ready`` and ``post_ready`` stay low while queued
+  results keep flowing, and ``res_ready`` may stall them without stalling the
+  flush. The write response to CONTROL comes only after both ready outputs
+  have fallen.
+- The first access after either reset, in the first cycle in which its ready
+  output is high again, is accepted like any other, so your side needs no
+  extra wait.
 
-Power
------
-
-The block has one supply pair, VDD and VSS, on straps of M8 and M9 across its
-whole area. Place bumps or chip straps over them. The static IR drop budget is
-2% of the supply at the top level and 1% inside each partition. The
-partition's ten plane macros draw about 3 mW each and the four descriptor
-macros 4 mW each.
+The bench's ``core_reset``, ``ctl_reset`` and ``flush`` tests passed on the
+RTL and on the final netlist in run ``signoff-2``.
 
 Scan
 ----
 
-The block has 12 scan chains. Hold ``scan_en`` at 0 in function. In shift
-mode, set ``scan_en`` to 1 and run every clock at 10 ns; every clock gate then
-stays open.
+The block has 12 scan chains. Hold ``scan_en`` at 0 in function. In shift,
+set ``scan_en`` to 1, which also opens every clock gate, and run ``clk`` and
+``ctl_clk`` at 10 ns with aligned rising edges. Chain 9 runs through the
+register file on ``ctl_clk`` and the counters on ``clk``, so its shift hold
+between the two rests on the trees staying balanced (see "Clocks").
 
-.. list-table::
+.. list-table:: Scan chains (project's scan check on the routed netlists of run ``signoff-2``)
    :header-rows: 1
 
    * - Chains
      - Where
      - Flops per chain
+     - Output
    * - 0 to 7
      - chains ``2k`` and ``2k + 1`` run through partition ``u_part{k}``
      - 719
-   * - 8 to 11
-     - the top level
-     - 1,477 or 1,478
+     - inverted
+   * - 8 and 10
+     - the top, ``clk`` only
+     - 1,477
+     - inverted
+   * - 9
+     - the top, 1,354 flops on ``clk`` and 123 on ``ctl_clk``
+     - 1,477
+     - inverted
+   * - 11
+     - the top, ``clk`` only
+     - 1,478
+     - true
 
 ``SDFHx1_ASAP7_75t_R`` has only an inverting output, so each flop inverts the
-data it passes on. A chain of odd length delivers its input inverted. The two
-flops of each reset synchronizer are in no chain. The figures above come from
+data it passes on, and a chain of odd length delivers its input inverted. The
+four flops of the two reset synchronizers are in no chain. The scan check
+traced every chain in the routed netlists and shifted data through all 12 in
+simulation, with the lengths and polarities above. They are the same as in
 the placed netlists of runs ``prm_part-place-1`` and ``tagus_prm-place-1``.
+No test patterns were generated.
+
+Power
+-----
+
+Power is the sign-off's figure on the bench's ``workload`` test at TT and
+0.7 V. The supply currents are that power divided by 0.7 V, because the
+sign-off report gives no current figure. They are averages over the workload.
+The IR drop is the sign-off's static drop, with the supplies taken as ideal
+at each level's own pins.
+
+.. list-table:: Power and static IR drop (sign-off reports, run ``signoff-2``)
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Current
+     - IR drop, VDD
+     - IR drop, VSS
+     - Share
+   * - ``prm_part``, each copy, within the top's figure
+     - 55.8 mW
+     - 79.7 mA
+     - 0.25% (1.76 mV)
+     - 0.25% (1.74 mV)
+     - 1%
+   * - ``tagus_prm``, whole block
+     - 254.0 mW
+     - 362.9 mA
+     - 0.91% (6.39 mV)
+     - 0.80% (5.61 mV)
+     - 2%
+   * - partition and top together
+     -
+     -
+     - 1.16%
+     - 1.05%
+     - 3%
+
+Your grid must deliver 362.9 mA on average into the ``VDD`` straps and take
+the same from the ``VSS`` straps. Of the block's 254.0 mW, the four partitions
+take 223.2 mW, the descriptor SRAMs 25.5 mW and the top's own cells 5.3 mW.
+The top's drop is measured from its M9 straps to the partitions' pins and its
+own cells, and the partition's from its M6 pins, so the two add up. Any drop
+in your grid up to the M9 straps is in neither figure.
+
+Estimates
+---------
+
+The SRAMs have typical-corner views only. These figures rest on them and are
+estimates:
+
+- The timing of every path into or out of an SRAM, at SS and FF. Those paths
+  use the typical view with a 10% derate, and the block's slow and fast
+  Liberty views carry the resulting margins.
+- The SRAM power, which is what their Liberty gives (about 2.4 mW each on the
+  workload) plus a fixed 3 mW for each plane SRAM and 4 mW for each
+  descriptor SRAM. Power, IR drop and the supply currents above follow from
+  it.
+
+The power also leaves out glitches, because the workload's activity comes
+from a simulation without cell delays.
+
+Not checked
+-----------
+
+These were not checked in run ``signoff-2``:
+
+- LVS of the block merged with the chip. Within the block, the kit has no LVS
+  deck, so the sign-off traced the GDS's metal and vias to the cells' pins and
+  the port labels, but extracted no devices.
+- The SRAM layouts. The GDS holds the SRAMs as empty cells, so their layouts
+  must be merged at chip level, and no DRC or LVS has been run inside them.
+- DRC of the whole area. The kit's deck ran on 68 of the partition's 336
+  windows and 390 of the top's 1,950 windows, and markers in rules that the
+  kit's stock blocks also break were not judged.
+- Antenna rules, which the kit does not have.
+- Electromigration of wires and vias.
+- Signal integrity and crosstalk. Timing has no coupling effects.
+- Dynamic IR drop. Only the static drop was analysed.
+- Power at SS and FF, and the peak supply current.
+- A separate extraction for each timing corner.
