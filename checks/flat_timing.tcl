@@ -199,6 +199,28 @@ foreach side {max min} title {setup hold} {
     }
 }
 
+# Record the worst slack between each pair of clocks
+# A chip team needs these to know how much skew between the two clock pins
+# the block takes.
+set clock_names [lsort [lmap clock [all_clocks] { get_name $clock }]]
+foreach from $clock_names {
+    foreach to $clock_names {
+        if {$from eq $to} continue
+        foreach side {max min} title {setup hold} {
+            set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side]
+            if {![llength $paths]} {
+                record "between.$from.$to.$title" "no path"
+                continue
+            }
+            set path [lindex $paths 0]
+            set line [format "%.1f ps  %s -> %s" [expr {[$path slack] * 1e12}] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+            puts "flat_timing: $from to $to $title $line"
+            record "between.$from.$to.$title" $line
+        }
+    }
+}
+
 # Name the level of a pin
 proc level_of {name} {
     set head [lindex [split $name /] 0]
