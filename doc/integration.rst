@@ -261,24 +261,26 @@ as *Tagus-PRM interface*, section "Clocks and resets", states. The block
 times the paths between the two clocks as synchronous, with both clocks
 starting at 0 and no offset between their pins. Any skew between the
 ``clk`` and ``ctl_clk`` pins therefore comes out of the hold slack between
-the two clocks. A flat timing session on the layouts of run ``signoff-2``
-measured these margins, the same in both modes:
+the two clocks. The flat timing check (``make flat-timing``) reports the
+worst path between the two clocks. On the layouts of run ``signoff-2`` it
+gave these margins, in function mode (run ``signoff-3``):
 
-.. list-table:: Hold slack between the clocks (flat timing, run ``signoff-2``)
+.. list-table:: Hold slack between the clocks (flat timing, run ``signoff-3``)
    :header-rows: 1
 
    * - Paths
      - Cut by
-     - Hold slack
-   * - ``clk`` flops to ``ctl_clk`` flops
+     - SS
+     - FF
+   * - ``clk`` flops to ``ctl_clk`` flops (counters into the register file)
      - ``ctl_clk`` later than ``clk``
-     - 49.4 ps (SS), 54.4 ps (FF)
-   * - ``ctl_clk`` flops to ``clk`` flops, on scan chain 9
+     - 49.4 ps
+     - 54.3 ps
+   * - ``ctl_clk`` flops to ``clk`` flops and ports (register file to
+       ``scan_out[9]``)
      - ``ctl_clk`` earlier than ``clk``
-     - 216.5 ps (SS), 53.2 ps (FF)
-   * - ``ctl_clk`` flop to ``scan_out[9]``, timed against ``clk``
-     - ``ctl_clk`` earlier than ``clk``
-     - 134.6 ps (SS), 35.7 ps (FF)
+     - 134.6 ps
+     - 35.6 ps
 
 Keep the skew between the two pins well under these margins. In shift mode
 both clocks run at the same 10 ns period with aligned rising edges.
