@@ -17,18 +17,38 @@ $(TOP_VIEW_DIR)/.done: $(BUILD)/tagus_prm/layout/final.odb flow/write_views.tcl 
 
 views-tagus_prm: $(TOP_VIEW_DIR)/.done
 
-# Collect GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-handoff: gds-prm_part views-prm_part gds-tagus_prm views-tagus_prm
-	@set -e; for level in prm_part tagus_prm; do \
-	    out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
-	    cp $(BUILD)/$$level/layout/final.gds $$out/$$level.gds; \
-	    cp $(BUILD)/$$level/layout/final.v $$out/$$level.v; \
-	    cp $(BUILD)/$$level/parasitics/final.spef $$out/$$level.spef; \
-	    cp $(BUILD)/$$level/views/$$level.lef $$out/$$level.lef; \
-	    for corner in slow typical fast; do cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$out/; done; \
-	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$out/; \
-	    echo "handoff: $$out"; ls $$out; \
+# Collect GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
+# The SPEF, the LVS netlist and the stand-alone SDC come from plain openroad
+# sessions on each level's final DEF, the SDC from the committed constraints.
+HANDOFF_RUN ?= local
+HANDOFF_MODES := func shift
+HANDOFF_OPENROAD = openroad -no_init -exit -no_splash -threads $(THREADS)
+
+define handoff_session
+	DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/$(1) HANDOFF_DIR=$(HANDOFF)/$(1) $(3) \
+	$(HANDOFF_OPENROAD) -log $(BUILD)/$(1)/logs/handoff_$(2).log flow/handoff_$(word 1,$(subst ., ,$(2))).tcl > /dev/null \
+	|| (tail -30 $(BUILD)/$(1)/logs/handoff_$(2).log; exit 1)
+endef
+
+define handoff_level
+	@echo "handoff: $(1)"
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/logs
+	@cp $(BUILD)/$(1)/layout/final.gds $(HANDOFF)/$(1)/$(1).gds
+	@cp $(BUILD)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).signal.v
+	@cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	$(call handoff_session,$(1),layout)
+	@grep "^handoff_layout:" $(BUILD)/$(1)/logs/handoff_layout.log
+	@set -e; for mode in $(HANDOFF_MODES); do \
+	    $(call handoff_session,$(1),sdc.$$mode,HANDOFF_MODE=$$mode); \
+	    grep "^handoff_sdc: wrote" $(BUILD)/$(1)/logs/handoff_sdc.$$mode.log; \
 	done
+	$(PYTHON) flow/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) $(2) --run $(HANDOFF_RUN)
+endef
+
+handoff: gds-prm_part views-prm_part gds-tagus_prm views-tagus_prm
+	$(call handoff_level,prm_part)
+	$(call handoff_level,tagus_prm,--part prm_part)
+	@ls -l $(HANDOFF)/prm_part $(HANDOFF)/tagus_prm
 
 # Prove each level's routed netlist against the RTL
 equiv-final-prm_part: gds-prm_part
