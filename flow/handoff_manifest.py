@@ -43,7 +43,8 @@ def contents(level, part):
     for corner, code in CORNERS.items():
         files.append((f"{level}_{corner}.lib", f"Timing model at {code}, with the routed clock tree and parasitics"))
     files += [
-        (f"{level}.signal.v", "Routed netlist for timing and simulation: signal nets only, no supplies"
+        (f"{level}.signal.v", "Routed netlist for timing and simulation, without supplies (taps, fill and decap"
+         " stand in it without pins)"
          + (f", {part} as a cell" if part else "")),
         (f"{level}.lvs.v", "Routed netlist for LVS: every cell (taps, fill and decap too) with VDD and VSS"
          + (f", {part} as a cell" if part else "")),
