@@ -206,7 +206,6 @@ test-checks:
 	@for case in tests/cases/clocks_port_off.tsv; do \
 	    if $(PYTHON) checks/check_port_clocks.py $$case > /dev/null; then echo "check_port_clocks passed bad input $$case"; exit 1; fi; \
 	    echo "check_port_clocks refused $$case"; done
-	@$(MAKE) --no-print-directory handoff-timing-case
 
 clean:
 	rm -rf $(BUILD)

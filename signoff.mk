@@ -62,6 +62,8 @@ equiv-final-tagus_prm: gds-tagus_prm
 SIGNOFF_STEPS := \
     "signoff run signoff/prm_part.toml" \
     "signoff run signoff/tagus_prm.toml" \
+    "$(MAKE) --no-print-directory handoff-timing" \
+    "$(MAKE) --no-print-directory handoff-timing-case" \
     "$(MAKE) --no-print-directory equiv-final-prm_part" \
     "$(MAKE) --no-print-directory equiv-final-tagus_prm" \
     "$(MAKE) --no-print-directory CHECK_STAGE=final scan-tagus_prm" \
