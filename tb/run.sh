@@ -1,12 +1,16 @@
 #!/usr/bin/env bash
-# Build the top-level bench with Verilator and run every test
+# Build the top-level bench and run every test
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 threads=4
+
+# BENCH_SIMULATOR runs the bench in another simulator: a command with {files}
+# (an argument file) and {top}, such as SIM_RTL_CMD in tools/tools.mk
+simulator=${BENCH_SIMULATOR:-}
 period_ns=1.2
 
 runs=(
@@ -49,6 +53,11 @@ build_bench() {
   shift
   echo "building $dir"
   mkdir -p "$dir"
+  if [ -n "$simulator" ]; then
+    { echo "--timescale 1ns/1ps"; printf '%s\n' "$@"; printf "$root/%s\n" "${sources[@]}" | sed "s|^$root//|/|"; } \
+      > "$dir/files.f"
+    return
+  fi
   if ! verilator --binary --timing -j "$threads" --top-module tagus_prm_tb --timescale 1ns/1ps \
        -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-INITIALDLY \
        --Mdir "$dir" -o tagus_prm_tb "$@" "${sources[@]}" > "$dir/build.log" 2>&1; then
@@ -63,18 +72,26 @@ run_bench() {
   local label=$2
   shift 2
   local failed=0
-  local entry name log start stop verdict last
+  local entry name log start stop verdict last command status
   for entry in "$@"; do
     name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
     log="$dir/${name//[=,]/_}.log"
     start=$(date +%s.%N)
-    # shellcheck disable=SC2086
-    "$dir/tagus_prm_tb" $entry "+period_ns=$period_ns" > "$log" 2>&1
+    if [ -n "$simulator" ]; then
+      command=${simulator//\{files\}/$(cd "$dir" && pwd)/files.f}
+      command=${command//\{top\}/tagus_prm_tb}
+      # shellcheck disable=SC2086
+      (cd "$dir" && $command $entry "+period_ns=$period_ns") > "$log" 2>&1
+    else
+      # shellcheck disable=SC2086
+      "$dir/tagus_prm_tb" $entry "+period_ns=$period_ns" > "$log" 2>&1
+    fi
+    status=$?
     stop=$(date +%s.%N)
     verdict=FAIL
     # Judge the lines before Verilator's own closing report
     last=$(awk '/^- (.*: Verilog \$finish|S i m u l a t i o n)/ { exit } NF { line = $0 } END { print line }' "$log")
-    if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
+    if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
       verdict=PASS
     else
       failed=1
