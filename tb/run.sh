@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the top-level bench and run every test
+# Build the top-level bench with its bound checks and run every test
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -54,13 +54,13 @@ build_bench() {
   echo "building $dir"
   mkdir -p "$dir"
   if [ -n "$simulator" ]; then
-    { echo "--timescale 1ns/1ps"; printf '%s\n' "$@"; printf "$root/%s\n" "${sources[@]}" | sed "s|^$root//|/|"; } \
+    { echo "--timescale 1ns/1ps"; echo "+define+PRM_BENCH_CHECKS"; printf '%s\n' "$@"; printf "$root/%s\n" "${sources[@]}" | sed "s|^$root//|/|"; } \
       > "$dir/files.f"
     return
   fi
   if ! verilator --binary --timing -j "$threads" --top-module tagus_prm_tb --timescale 1ns/1ps \
        -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-INITIALDLY \
-       --Mdir "$dir" -o tagus_prm_tb "$@" "${sources[@]}" > "$dir/build.log" 2>&1; then
+       --Mdir "$dir" -o tagus_prm_tb +define+PRM_BENCH_CHECKS "$@" "${sources[@]}" > "$dir/build.log" 2>&1; then
     tail -30 "$dir/build.log"
     echo "build of $dir failed"
     exit 1

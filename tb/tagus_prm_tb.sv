@@ -2,6 +2,57 @@
 
 `timescale 1ns/1ps
 
+// Shared state of the checks bound into the design. Each design instance
+// (the bench's dut, or a second copy beside it) keeps its own row.
+package prm_bench_checks;
+
+  localparam int TOPS = 4;
+  localparam int BLOCKS = 4;
+  localparam int SLOTS = 256;
+
+  string reports[$];
+  string tops[$];
+
+  // live: post accepted, consume not yet written in the planes
+  bit live_entry[TOPS][BLOCKS][SLOTS];
+  bit write_pending[TOPS][BLOCKS];
+  bit planes_watched[TOPS][BLOCKS];
+
+  int queues_checked = 0;
+  int posts_judged = 0;
+  int blocks_emptied = 0;
+
+  function automatic void report(input string message);
+    reports.push_back(message);
+  endfunction
+
+  // Name the design instance above a path, up to the given child
+  function automatic int top_index(input string path, input string child);
+    string top;
+    top = "";
+    for (int i = 0; i + child.len() <= path.len(); i++) begin
+      if (path.substr(i, i + child.len() - 1) == child) begin
+        top = path.substr(0, i - 1);
+        break;
+      end
+    end
+    if (top == "") begin
+      return -1;
+    end
+    foreach (tops[t]) begin
+      if (tops[t] == top) begin
+        return t;
+      end
+    end
+    if (tops.size() >= TOPS) begin
+      return -1;
+    end
+    tops.push_back(top);
+    return tops.size() - 1;
+  endfunction
+
+endpackage
+
 module tagus_prm_tb;
 
 `ifdef PRM_ENTRIES
@@ -183,7 +234,19 @@ module tagus_prm_tb;
     end
   endfunction
 
+  // Count what the checks bound into the design report
+  function automatic void take_check_reports();
+    while (prm_bench_checks::reports.size() > 0) begin
+      fail(prm_bench_checks::reports.pop_front());
+    end
+  endfunction
+
   task automatic finish_run();
+    take_check_reports();
+`ifdef PRM_BENCH_CHECKS
+    $display("CHECKS %0d queues, %0d posts against live entries, %0d emptied blocks",
+             prm_bench_checks::queues_checked, prm_bench_checks::posts_judged, prm_bench_checks::blocks_emptied);
+`endif
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1037,6 +1100,7 @@ module tagus_prm_tb;
   always @(posedge clk) begin
     edge_count++;
     last_clk_rise = $realtime;
+    take_check_reports();
     check_core_outputs();
     take_result();
     if (ctl_clk === 1'b1) begin
@@ -2274,7 +2338,16 @@ module tagus_prm_tb;
         probe_near_misses();
       end
       phase($sformatf("fill round %0d: header streams", round));
+
+      // In the last round a post waits while full, so that it is taken at the
+      // first edge at which the first emptied block reopens.
+      if (round == rounds - 1) begin
+        careful_fill = 1'b0;
+        post_stim.push_back(make_post(make_key(18'(random_word()), 18'(random_word()), 24'(random_word())),
+                                      1'b0, 1'b0));
+      end
       consume_all($sformatf("fill round %0d", round));
+      careful_fill = 1'b1;
     end
     check_core_registers("fill rounds end");
   endtask
@@ -2978,3 +3051,196 @@ module tagus_prm_tb;
   end
 
 endmodule
+
+// Checks bound into the design. Sign-off's bench may not reach inside dut,
+// so they are built only with PRM_BENCH_CHECKS, which tb/run.sh and the
+// mutant comparison define. They sit in modules that only the RTL has, so a
+// netlist in place of the top or of a partition goes without them.
+`ifdef PRM_BENCH_CHECKS
+
+// Queue pointers stay on real slots
+module prm_fifo_check #(
+  parameter int DEPTH = 4,
+  parameter int POINTER_BITS = 2
+) (
+  input logic                    clk,
+  input logic                    rst_n,
+  input logic [POINTER_BITS-1:0] read_pointer,
+  input logic [POINTER_BITS-1:0] write_pointer
+);
+
+  localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
+
+  bit was_reset = 1'b0;
+  string scope;
+
+  initial begin
+    scope = $sformatf("%m");
+    prm_bench_checks::queues_checked++;
+  end
+
+  // check both pointers at every edge after the first reset
+  always @(posedge clk) begin
+    if (was_reset) begin
+      if ($isunknown(read_pointer) || read_pointer > LAST) begin
+        prm_bench_checks::report($sformatf("%s: read pointer %0d passes the last slot %0d", scope, read_pointer, LAST));
+      end
+      if ($isunknown(write_pointer) || write_pointer > LAST) begin
+        prm_bench_checks::report($sformatf("%s: write pointer %0d passes the last slot %0d", scope, write_pointer, LAST));
+      end
+    end
+    if (rst_n === 1'b0) begin
+      was_reset = 1'b1;
+    end
+  end
+
+endmodule
+
+// Consume writes and plane clears of one block, seen in a context plane
+module prm_plane_watch #(
+  parameter bit CONTEXT = 1'b0
+) (
+  input logic       clk,
+  input logic       clearing,
+  input logic       update_valid,
+  input logic       update_set,
+  input logic [7:0] update_entry
+);
+
+  int top = -1;
+  int block = -1;
+
+  // find the block from the partition's instance name
+  initial begin
+    string path;
+    byte digit;
+    path = $sformatf("%m");
+    top = prm_bench_checks::top_index(path, ".u_part");
+    for (int i = 0; i + 6 < path.len(); i++) begin
+      digit = path[i + 6];
+      if (path.substr(i, i + 5) == "u_part" && digit >= "0" && digit <= "3") begin
+        block = digit - "0";
+      end
+    end
+    if (CONTEXT && top >= 0 && block >= 0) begin
+      prm_bench_checks::planes_watched[top][block] = 1'b1;
+    end
+  end
+
+  // A consume's write frees its entry, and a clear frees them all.
+  always @(posedge clk) begin
+    if (CONTEXT && top >= 0 && block >= 0) begin
+      if (clearing === 1'b1) begin
+        for (int entry = 0; entry < prm_bench_checks::SLOTS; entry++) begin
+          prm_bench_checks::live_entry[top][block][entry] = 1'b0;
+        end
+        prm_bench_checks::write_pending[top][block] = 1'b0;
+      end else if (update_valid === 1'b1 && update_set === 1'b0) begin
+        prm_bench_checks::live_entry[top][block][update_entry] = 1'b0;
+        prm_bench_checks::write_pending[top][block] = 1'b0;
+      end
+    end
+  end
+
+endmodule
+
+// Posts go above every live entry, and into an emptied block only once the
+// emptying consume has written
+module prm_allocator_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       post_accepted,
+  input logic [1:0] post_block,
+  input logic [7:0] post_entry,
+  input logic [3:0] emptied
+);
+
+  int top = -1;
+  bit in_reset = 1'b1;
+  bit post_taken = 1'b0;
+  int taken_block = 0;
+  int taken_entry = 0;
+  logic [3:0] emptied_now = '0;
+  string scope;
+
+  initial begin
+    scope = $sformatf("%m");
+    top = prm_bench_checks::top_index(scope, ".u_allocator");
+  end
+
+  // sample the edge
+  always @(posedge clk) begin
+    in_reset = rst_n !== 1'b1;
+    post_taken = post_accepted === 1'b1;
+    taken_block = int'(post_block);
+    taken_entry = int'(post_entry);
+    emptied_now = emptied;
+  end
+
+  // Judge half a cycle later, once the planes' writes at that edge are recorded.
+  always @(negedge clk) begin
+    if (top >= 0 && in_reset) begin
+      for (int block = 0; block < prm_bench_checks::BLOCKS; block++) begin
+        prm_bench_checks::write_pending[top][block] = 1'b0;
+        for (int entry = 0; entry < prm_bench_checks::SLOTS; entry++) begin
+          prm_bench_checks::live_entry[top][block][entry] = 1'b0;
+        end
+      end
+    end else if (top >= 0) begin
+      for (int block = 0; block < prm_bench_checks::BLOCKS; block++) begin
+        if (emptied_now[block] === 1'b1 && prm_bench_checks::planes_watched[top][block]) begin
+          prm_bench_checks::write_pending[top][block] = 1'b1;
+          prm_bench_checks::blocks_emptied++;
+        end
+      end
+      if (post_taken && prm_bench_checks::planes_watched[top][taken_block]) begin
+        prm_bench_checks::posts_judged++;
+        if (prm_bench_checks::write_pending[top][taken_block]) begin
+          prm_bench_checks::report($sformatf(
+              "%s: post into block %0d entry %0d accepted before the consume that emptied the block has written",
+              scope, taken_block, taken_entry));
+        end
+        for (int entry = prm_bench_checks::SLOTS - 1; entry >= taken_entry; entry--) begin
+          if (prm_bench_checks::live_entry[top][taken_block][entry]) begin
+            prm_bench_checks::report($sformatf("%s: post into block %0d goes to entry %0d, not above live entry %0d",
+                                               scope, taken_block, taken_entry, entry));
+            break;
+          end
+        end
+        prm_bench_checks::live_entry[top][taken_block][taken_entry] = 1'b1;
+      end
+    end
+  end
+
+endmodule
+
+bind prm_fifo prm_fifo_check #(
+  .DEPTH(DEPTH),
+  .POINTER_BITS(POINTER_BITS)
+) u_pointer_check (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .read_pointer (read_pointer),
+  .write_pointer(write_pointer)
+);
+
+bind prm_plane prm_plane_watch #(
+  .CONTEXT(!WILDCARD)
+) u_write_watch (
+  .clk         (clk),
+  .clearing    (clearing),
+  .update_valid(update_valid),
+  .update_set  (update_set),
+  .update_entry(update_entry)
+);
+
+bind prm_allocator prm_allocator_check u_rule_check (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .post_accepted(post_accepted),
+  .post_block   (reserve_block),
+  .post_entry   (reserve_entry),
+  .emptied      (emptied)
+);
+
+`endif
