@@ -218,3 +218,4 @@ include checks/checks.mk
 include model/model.mk
 include signoff.mk
 include checks/handoff.mk
+include tests/mutants/mutants.mk
