@@ -48,8 +48,101 @@ Runs
    * - ``random``
      - Random posts, headers, stalls and flushes, with seeds 1 and 2.
 
-Sign-off runs all twelve in Verilator. ``tb/run.sh`` runs one in the
-simulator named in ``tools/``.
+The fill rounds at the end of ``wildcards``, ``capacity`` and ``random``
+keep one post offered through the headers of their last round, so that it is
+taken at the first edge at which a full matcher reopens a block.
+
+Running the bench
+-----------------
+
+Sign-off runs all twelve in Verilator. ``tb/run.sh`` builds the bench in
+Verilator and runs the twelve, then ``capacity``, ``wildcards`` and
+``random`` with seed 3 on a build with 192 entries a block. It prints one
+line a run and exits non-zero if any run fails. ``BENCH_BUILD`` moves its
+build folder from ``build/bench``. To run the same list in the four-state
+simulator named in ``tools/``, set ``BENCH_SIMULATOR`` to the command of
+``SIM_RTL_CMD`` in ``tools/tools.mk``, for example::
+
+   BENCH_SIMULATOR="$(make -s -f tools/tools.mk --eval 'simulator-command: ; @echo $(SIM_RTL_CMD)' simulator-command)" tb/run.sh
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. Runs of ``tb/run.sh``
+print before it a line ``CHECKS`` that counts what the assertions below have
+judged.
+
+Assertions
+----------
+
+Besides the model, the bench asserts three rules of the design. The checks
+are bound into ``prm_fifo``, ``prm_plane`` and ``prm_allocator`` and are
+built only when ``PRM_BENCH_CHECKS`` is defined, which ``tb/run.sh`` and
+``make mutant-compare`` do. Sign-off builds the bench without them, because
+its design check allows no bench to reach inside the design, so you must run
+``tb/run.sh`` to have them judged. A violation is counted as a bench error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - What is checked
+     - What it backs
+   * - Queue pointers stay on real slots
+     - In every ``prm_fifo``, from the first edge with its reset low, the read
+       and write pointers are known and at most ``DEPTH`` - 1, at every
+       ``clk`` edge. The result queue (``u_result_stage.u_result_queue``) has
+       15 slots behind a 4-bit pointer, so its bound is 14.
+     - The equivalence don't-care (below).
+   * - A post goes above every live entry
+     - At every accepted post into block *b*, entry *e*, no entry of *b* at
+       or above *e* is live.
+     - The survival of the ``prm_decoder`` mutant (below).
+   * - A block reopens only after its emptying consume has written
+     - No post is accepted into block *b* between the consume that empties
+       *b* (``emptied`` in the allocator) and the edge at which that consume
+       writes the planes of partition *b*.
+     - The same mutant, and the order of plane writes when a block is
+       recycled.
+
+An entry is live from the edge its post is accepted (``post_accepted``, at
+``reserve_block`` and ``reserve_entry``) until the edge at which its consume
+writes the planes, which is the write-back cycle of a context plane
+(``update_valid`` high, ``update_set`` low). A plane clear or a core reset
+ends every live entry. Because consumes to one partition issue at least two
+slots apart, the first consume write-back in partition *b* after ``emptied``
+is that of the emptying consume. A post accepted at the very edge of that
+write-back meets the rule, and the design takes the waiting post exactly
+there, one cycle after ``consume_done``.
+
+Equivalence don't-care
+----------------------
+
+The routed top is proved equal to its RTL with ``EQ_X_DONT_CARE_tagus_prm``,
+which lets every x that the reference keeps take any value, in every cycle.
+The partitions and the descriptor macros are boxes in that proof, and
+registers without reset start in any state, so the only x left are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Why it never reaches an output
+   * - The result queue's head, ``slots[read_pointer]`` in ``prm_fifo``, is x
+       at pointer 15
+     - The pointer is reset to 0 and wraps from 14, and the result port loads
+       the head only when the queue is not empty. The pointer assertion checks
+       this in every run.
+   * - The result port's load has no ``else``, so the reference gives an x
+       when neither the queue nor the incoming result is loaded
+       (``res_hit``, ``res_index``, ``res_msg_id``, ``res_desc``)
+     - In that case the port keeps its own value. The two loads exclude each
+       other, since one needs an empty queue and the other a queue that is
+       not empty, so the x is never selected.
+
+The don't-care therefore assumes exactly that the result queue is never
+popped at pointer 15. Note that a four-state simulation shows other x, which
+are not x of the proof. The result port registers have no reset, so
+``res_hit``, ``res_index``, ``res_msg_id`` and ``res_desc`` are x from power-up
+until the first result, while ``res_valid`` is low. The bench and the
+four-state reset check read them only while ``res_valid`` is high.
 
 Coverage and mutants
 --------------------
@@ -79,7 +172,42 @@ them, because neither changes any output:
        post into the block goes to a higher entry with another low nibble.
        At any other time the stray flag sits on zero context planes.
 
-Both were also simulated in a comparison bench that is not kept in the
-repository, side by side with the real design in all twelve runs and with
-every output compared in every cycle. No output differed, although the
-mutated flags did.
+The bench asserts the two allocator rules that the second argument rests on
+(see Assertions).
+
+``make mutant-compare`` simulates both mutants beside the real design. The
+script ``tests/mutants/mutant_compare.py`` reads the mutations from
+``tests/mutants/survivors.json`` and refuses to run if the survivors named in
+the last sign-off report of the top are others. It copies each module on the
+mutant's instance path under a new name, the last one mutated, so that both
+mutants and the real top build into one Verilator simulation. It then runs
+the bench's twelve runs, with the assertions, and compares every output of
+the top at both edges of every ``clk`` cycle. The results go to ``build/mutant_compare`` (set
+``MUTANT_COMPARE_OUT`` to move them), and the build takes several minutes.
+The target is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Samples with an output different
+     - Samples with the mutated flags different (``u_part2`` / ``u_part3``)
+   * - ``wildcards``
+     - 0
+     - 0 / 8160
+   * - ``capacity``
+     - 0
+     - 3488 / 10200
+   * - ``random`` seed 1
+     - 0
+     - 8190 / 13678
+   * - ``random`` seed 2
+     - 0
+     - 7592 / 13568
+   * - the other eight runs
+     - 0
+     - 0 / 0
+
+``make mutant-compare-case`` runs the same script on a mutant that the bench
+catches (``tests/mutants/caught.json``, the refused-post count held at zero)
+and passes only if the comparison reports a difference.
