@@ -76,8 +76,9 @@ Besides the model, the bench asserts three rules of the design. The checks
 are bound into ``prm_fifo``, ``prm_plane`` and ``prm_allocator`` and are
 built only when ``PRM_BENCH_CHECKS`` is defined, which ``tb/run.sh`` and
 ``make mutant-compare`` do. Sign-off builds the bench without them, because
-its design check allows no bench to reach inside the design, so you must run
-``tb/run.sh`` to have them judged. A violation is counted as a bench error.
+its design check allows no bench to reach inside the design. ``make
+test-bench`` runs ``tb/run.sh``, and CI runs that target, so the assertions are
+judged in all fifteen runs of every CI run. A violation is counted as a bench error.
 
 .. list-table::
    :header-rows: 1
