@@ -367,6 +367,11 @@ reset are given in *Tagus-PRM interface*, sections "Clocks and resets" and
   results keep flowing, and ``res_ready`` may stall them without stalling the
   flush. The write response to CONTROL comes only after both ready outputs
   have fallen.
+- ``res_hit``, ``res_index``, ``res_msg_id`` and ``res_desc`` come from
+  flops without a reset. In a four-state simulation of your chip they are x
+  from power-up until the first result, while ``res_valid`` is low, and after
+  a core reset they keep the last result. Sample them only with
+  ``res_valid`` high.
 - The first access after either reset, in the first cycle in which its ready
   output is high again, is accepted like any other, so your side needs no
   extra wait.
