@@ -149,7 +149,7 @@ Coverage and mutants
 --------------------
 
 The figures below come from the whole sign-off runs of record
-``signoff-2`` in ``runs/``. All runs together reach the line and branch bar of 90% at both
+``signoff-3`` in ``runs/``. All runs together reach the line and branch bar of 90% at both
 levels. Of the mutants that sign-off draws, the top's runs catch 29 of 30
 and 19 of 20 in control logic. Two mutants survive, and no test can catch
 them, because neither changes any output:
@@ -175,6 +175,16 @@ them, because neither changes any output:
 
 The bench asserts the two allocator rules that the second argument rests on
 (see Assertions).
+
+The partition's own run catches every mutant it draws in all logic and 9 of
+10 in control logic. Its survivor stops ``targeted`` of plane 7 at 1
+(``command_op == OP_POST || command_op == OP_CONSUME`` in ``prm_plane``), so
+that plane would take a lookup or a clear with ``cmd_sel`` high as an update.
+The top's scheduler sets ``cmd_sel`` only with a post or a consume, so no
+output of the top can change. This rests on reading the scheduler, not on a
+test or a simulation of the mutant. The partition bench drives the partition
+only through the top, so no test gives the partition a lookup with
+``cmd_sel`` high.
 
 ``make mutant-compare`` simulates both mutants beside the real design. The
 script ``tests/mutants/mutant_compare.py`` reads the mutations from
