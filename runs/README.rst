@@ -88,3 +88,23 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 3,596
      - `signoff-2 <signoff-2.rst>`_
+   * - prm_part-signoff-3
+     - partition
+     - whole sign-off of record with the outline goal, bench with assertions
+     - +91.0 (sign-off)
+     - 0
+     - +10.3 (FF, sign-off)
+     - none
+     - 0 (router), 0 (drc)
+     - 1,803
+     - `signoff-3 <signoff-3.rst>`_
+   * - tagus_prm-signoff-3
+     - top
+     - whole sign-off of record with the outline goal, bench with assertions
+     - +69.3 (sign-off), +67.4 (flat)
+     - 0
+     - +6.0 (FF, sign-off)
+     - none
+     - 0 (router), 0 (drc)
+     - 3,596
+     - `signoff-3 <signoff-3.rst>`_

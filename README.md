@@ -11,27 +11,41 @@ on ASAP7 with RVT and LVT cells only (no SLVT), at 833 MHz.
 
 <img src="runs/images/tagus_prm_signoff_2.png" width="260" alt="tagus_prm after routing, run signoff-2">
 
-**Status: signed off at both levels.** The sign-off command says SIGNOFF PASS
-on the partition (27 checks) and on the top (29 checks, the levels check
-included) in run `signoff-2`, at every corner in both modes, and
+**Status: signed off at both levels, release 1.0 pending its run.** The
+sign-off command says SIGNOFF PASS on the partition (28 checks) and on the
+top (29 checks, the levels check included), with the outline goals of both
+levels, in run `signoff-3`, at every corner in both modes, and
 `signoff/pending` is empty. The project's own checks passed on the same
-layout: flat timing across both levels, the clock-tree, port-register,
-hold-buffer, floorplan and SLVT scripts, the scan shift and four-state reset
-simulations, and the equivalence of both levels' routed netlists with their
-RTL. `make signoff` passed all of this from a clean clone, with the same GDS,
-and both levels also pass the sign-off command's release bars (`--release`).
-What is still open is listed below.
+layout: flat timing across both levels, the hand-off kit's timing against
+sign-off, the clock-tree, port-register, hold-buffer, floorplan and SLVT
+scripts, the scan shift and four-state reset simulations, and the
+equivalence of both levels' routed netlists with their RTL. What is still
+open is listed below.
 
 - The plane macros are clocked only 1 to 10 ps ahead of the flops that drive
   them, against the plan's 30 to 60 ps. Hold closes with 0.46% hold cells,
   and run `prm_part-cts-lead-1` shows why a longer lead was not reached.
 - Two mutants survive at the top. Neither changes any output, for the
-  reasons given in *Tagus-PRM verification*, section "Coverage and mutants".
+  reasons given in *Tagus-PRM verification*, section "Coverage and mutants",
+  and `make mutant-compare` shows it in all twelve bench runs. One mutant
+  survives in the partition's control logic. It needs `cmd_sel` high on a
+  lookup or a clear, which the top never issues, but that rests on reading
+  the RTL only, with no test or simulation of the mutant.
+- The bench's assertions on the queue pointers and the allocator run in
+  `tb/run.sh` and in CI (`make test-bench`), but not in sign-off's own bench
+  runs, because its design check allows no bench to reach inside the design.
+- The equivalence proof of the top lets the RTL's x take any value. The only
+  x that can reach an output is the result queue's head at pointer 15,
+  which the pointer assertion shows is never reached in any run of `tb/run.sh`
+  (*Tagus-PRM verification*, section "Equivalence don't-care").
+- The result data outputs have no reset and are x in simulation until the
+  first result, while `res_valid` is low.
 - The design has 90,729 placed instances without fill, against the
-  statement's figure of about 114,000, because the partition came out
-  smaller than planned at 256 entries (run `prm_part-place-1`).
-- The equivalence proof of the top takes the RTL's x at the result queue's
-  unused index as a don't-care (run `signoff-2`).
+  statement's figure of about 114,000, because the state lives in the SRAMs
+  and `ENTRIES` is at its largest setting (*Tagus-PRM implementation plan*).
+- The top's west strip is 56 um wide where its cells and routes need about
+  20 um. The outline is frozen with the RTL, and the plan, section "Top",
+  gives the figures.
 
 **RTL freeze:** declared at commit 292328f. Later RTL changes need a reason
 from a report, a review or a failing test, and a run record.
@@ -43,22 +57,24 @@ Figures come from the sign-off command's report of the run named, at SS with
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 833 MHz (1.2 ns) | setup slack +91.0 ps (partition), +69.3 ps (top), +67.4 ps flat; hold +10.3 ps and +6.0 ps at FF | signoff-2 |
-| Posted-and-matched rate | at least 166 M/s | 166.7 M/s | bench `workload` |
-| Unmatched header rate | at least 830 M/s | 833.3 M/s | bench `miss_rate` |
-| Header-to-result latency | at most 9 cycles | 9 cycles | bench `latency` |
-| SLVT instances | 0 | 0 in every netlist and DEF checked | all runs |
+| Core clock | 833 MHz (1.2 ns) | setup slack +91.0 ps (partition), +69.3 ps (top), +67.4 ps flat; hold +10.3 ps and +6.0 ps at FF | signoff-3 |
+| Posted-and-matched rate | at least 166 M/s | 166.7 M/s | signoff-3, bench run `workload` |
+| Unmatched header rate | at least 830 M/s | 833.3 M/s | signoff-3, bench run `miss_rate` |
+| Header-to-result latency | at most 9 cycles | 9 cycles | signoff-3, bench run `latency` |
+| SLVT instances | 0 | 0 in both levels' final netlist and DEF | signoff-3 |
 | Partition utilization | 54% at floorplan | 53.99% | prm_part-place-1 |
 | Partition aspect ratio | 1:1 to 1:2 | 1:1.77 (134.0 x 237.3 um core) | prm_part-place-1 |
+| Partition outline | at most 32,700 um2 | 32,616 um2 (136.2 x 239.5 um die) | signoff-3 |
+| Top outline | at most 194,000 um2 | 193,581 um2 (389.2 x 497.3 um die) | signoff-3 |
 | Channel width | at most 12 um | 12.0 um | tagus_prm-place-1 |
 | Placed instances | about 114,000 | 90,729 without fill (4 x 17,572 + 20,441 top cells, of which 13,192 are taps) | prm_part-route-1, tagus_prm-route-1 |
-| Core insertion delay | at most 595 ps | 411.4 ps, flat across both levels | signoff-2 |
-| Control insertion delay | at most 714 ps | 409.7 ps | signoff-2 |
-| Skew | at most 100 ps per domain | 42.8 ps core, 2.1 ps control, flat across both levels | signoff-2 |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | 0.25% partition, 0.91% top | signoff-2 |
-| Hold buffers | under 10% of cell area | 0.46% partition, 6.72% top | signoff-2 |
-| Port registers | within 30 ps of one arrival per clock | 23.6 ps top core clock, 7.9 ps in each partition | signoff-2 |
-| Coverage | 90% of lines and branches | 100% and 99.5% (top), 100% and 100% (partition) | signoff-2 |
+| Core insertion delay | at most 595 ps | 411.4 ps, flat across both levels | signoff-3 |
+| Control insertion delay | at most 714 ps | 409.7 ps | signoff-3 |
+| Skew | at most 100 ps per domain | 42.8 ps core, 2.1 ps control, flat across both levels | signoff-3 |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | 0.25% partition, 0.91% top | signoff-3 |
+| Hold buffers | under 10% of cell area | 0.46% partition, 6.72% top | signoff-3 |
+| Port registers | within 30 ps of one arrival per clock | 23.6 ps top core clock, 7.9 ps in each partition | signoff-3 |
+| Coverage | 90% of lines and branches | 100% and 99.5% (top), 100% and 100% (partition) | signoff-3 |
 
 ## Building and testing
 
@@ -72,7 +88,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the unit benches, the project checks on their bad inputs, the
+It runs the unit benches, the top-level bench with its assertions, the
+project checks on their bad inputs, the
 reference model's tests, the sign-off command's lock, design, bench,
 coverage and mutant checks, the partition flow through detailed placement with its
 floorplan and SLVT checks, the equivalence check of the placed partition
@@ -83,7 +100,11 @@ against the RTL, and the sign-off command's early checks on both levels.
 | `make place-prm_part`, `make place-tagus_prm` | synthesis to detailed placement for each level |
 | `make equiv-prm_part` | placed partition netlist against the RTL |
 | `make gds-prm_part`, `make gds-tagus_prm` | clock tree, routing, fill and GDS of each level |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | the hand-off kit of both levels in `build/handoff/`: GDS, LEF, Liberty at three corners, signal and LVS netlists, SPEF, stand-alone SDC and a manifest (see *Tagus-PRM integration notes*) |
+| `make handoff-timing` | times the kit in `sta` with no sign-off installation and compares with the sign-off report, within 3 ps |
+| `make report-strips` | cells and vertical routes in each strip of the top |
+| `make test-bench` | the top-level bench's fifteen runs with its assertions |
+| `make mutant-compare` | the two surviving mutants beside the real design in all bench runs (outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
 | `make model` | both Murphi models (outside CI; `make setup-model` installs the checker) |
 | `make test-unit` | unit benches of the partition, register file and top |
