@@ -108,3 +108,13 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 3,596
      - `signoff-3 <signoff-3.rst>`_
+   * - release-1.0
+     - both
+     - fresh clone of 7e587e4: make signoff and the release bars
+     - +91.0 / +69.3 (sign-off), +67.4 (flat)
+     - 0
+     - +10.3 / +6.0 (FF, sign-off)
+     - none
+     - 0 (router), 0 (drc)
+     - 1,803 / 3,596
+     - `release-1.0 <release-1.0.rst>`_

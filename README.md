@@ -11,7 +11,11 @@ on ASAP7 with RVT and LVT cells only (no SLVT), at 833 MHz.
 
 <img src="runs/images/tagus_prm_signoff_2.png" width="260" alt="tagus_prm after routing, run signoff-2">
 
-**Status: signed off at both levels, release 1.0 pending its run.** The
+**Release 1.0 is commit 7e587e4** (run `release-1.0`). From a fresh clone
+of it, `make signoff` passed every step and the sign-off command's release
+bars (`--release`) passed at both levels.
+
+**Status: signed off at both levels.** The
 sign-off command says SIGNOFF PASS on the partition (28 checks) and on the
 top (29 checks, the levels check included), with the outline goals of both
 levels, in run `signoff-3`, at every corner in both modes, and
@@ -40,6 +44,8 @@ open is listed below.
   (*Tagus-PRM verification*, section "Equivalence don't-care").
 - The result data outputs have no reset and are x in simulation until the
   first result, while `res_valid` is low.
+- No LVS was run on the hand-off kit's LVS netlist, and the checks listed
+  under "Not checked" in *Tagus-PRM integration notes* were not run.
 - The design has 90,729 placed instances without fill, against the
   statement's figure of about 114,000, because the state lives in the SRAMs
   and `ENTRIES` is at its largest setting (*Tagus-PRM implementation plan*).
