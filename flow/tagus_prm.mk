@@ -186,3 +186,13 @@ $(TOP_BUILD)/reports/final.strips.rpt: $(TOP_LAYOUT)/final.odb flow/tagus_prm/st
 
 .PHONY: report-strips
 report-strips: $(TOP_BUILD)/reports/final.strips.rpt
+
+# Hold and port delay cells by the paths they serve, and the header and post
+# inputs' worst hold at the fast corner and setup at the slow corner
+$(TOP_BUILD)/reports/%.hold_cells.rpt: $(TOP_LAYOUT)/%.odb flow/tagus_prm/hold_report.tcl flow/tagus_prm/settings.tcl
+	REPORT_STAGE=$* $(call pnr_run,tagus_prm,flow/tagus_prm/hold_report.tcl)
+	@mv $(TOP_BUILD)/logs/hold_report.log $(TOP_BUILD)/logs/hold_report.$*.log
+	@cat $@
+
+.PHONY: report-hold-cells
+report-hold-cells: $(TOP_BUILD)/reports/final.hold_cells.rpt
