@@ -241,6 +241,70 @@ report_corners cts_tree
 # Repair setup, then hold, at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Delay the queue inputs once at each port, ahead of their fanout
+# Each header and post data bit fans out to one flop in every queue slot,
+# and the slots sit behind clock gates of their own, up to about 35 ps
+# later than the mean arrival that the port budgets are timed from. Hold
+# repair mended each slot's flop on its own, so one bit took several
+# buffers (run tagus_prm-route-1). A chain at the port, sized for the
+# latest slot, serves them all. A port gets one only if its setup slack at
+# the slow corner keeps the setup margin with the chain's slow delay on
+# top; what stays short goes to hold repair.
+proc port_slack {port side corner} {
+    set paths [find_timing_paths -from $port -path_delay $side -scene $corner -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { return {} }
+    return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+proc chain_at_port {port master count} {
+    set bterm [[block] findBTerm [get_full_name $port]]
+    set tail [$bterm getNet]
+    set loads [$tail getITerms]
+    set box [$bterm getBBox]
+    set x [expr {max([$box xMin], [[[block] getCoreArea] xMin])}]
+    set y [$box yMin]
+    set previous $tail
+    for {set link 0} {$link < $count} {incr link} {
+        set index [incr ::port_delay_cells]
+        set buffer [odb::dbInst_create [block] $master port_delay_$index]
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create [block] port_delay_net_$index]
+        [$buffer findITerm Y] connect $previous
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $previous
+    }
+}
+
+# Size each chain from the slack, then top it up where the estimate fell
+# short, since each link's delay depends on its load
+set port_delay_master [[ord::get_db] findMaster $port_delay_cell]
+set port_delay_cells 0
+set delayed [dict create]
+for {set round 0} {$round < $port_delay_rounds} {incr round} {
+    set added 0
+    foreach port [get_ports $port_delay_inputs] {
+        set hold [port_slack $port min fast]
+        set setup [port_slack $port max slow]
+        if {$hold eq "" || $setup eq "" || $hold >= $hold_margin} continue
+        set count [expr {int(ceil(($hold_margin - $hold) / $port_delay_step_fast))}]
+        set room [expr {int(floor(($setup - $setup_margin) / $port_delay_step_slow))}]
+        set count [expr {min($count, $room)}]
+        if {$count < 1} continue
+        chain_at_port $port $port_delay_master $count
+        dict set delayed [get_full_name $port] 1
+        incr added $count
+    }
+    estimate_parasitics -placement
+    puts "cts: port delay round $round added $added cells"
+    if {!$added} break
+}
+puts "cts: $port_delay_cells port delay cells on [dict size $delayed] input ports"
+
 set before [dict create]
 foreach inst [[block] getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

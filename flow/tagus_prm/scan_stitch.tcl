@@ -29,6 +29,36 @@ proc snake {flops band north} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $item 3 }]
 }
 
+# Keep the flops of one clock net together along a chain
+# Every queue slot has its own clock gate, and the tree gives each gate a
+# subtree of its own, up to about 35 ps apart at the fast corner. A link
+# between two subtrees then needs a hold buffer, and a chain in location
+# order crossed between them at almost every link: about 1,900 of the 2,934
+# hold cells of run tagus_prm-route-1 sat on scan links. The flops of each
+# clock net stay in location order, and the nets follow one another in the
+# mean order of their flops, so only the few links between nets cross.
+proc by_clock_net {order} {
+    set members [dict create]
+    set rank [dict create]
+    set position 0
+    foreach inst $order {
+        set net [[$inst findITerm CLK] getNet]
+        set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+        dict lappend members $key $inst
+        dict set rank $key [expr {[dict exists $rank $key] ? [dict get $rank $key] + $position : $position}]
+        incr position
+    }
+    set keyed {}
+    dict for {key insts} $members {
+        lappend keyed [list [expr {double([dict get $rank $key]) / [llength $insts]}] $key]
+    }
+    set result {}
+    foreach item [lsort -real -index 0 [lsort -index 1 $keyed]] {
+        lappend result {*}[dict get $members [lindex $item 1]]
+    }
+    return $result
+}
+
 # Collect the top's own scan flops
 # The partitions' chains already run from scan_in to scan_out through their
 # own pins, as the RTL connects them.
@@ -53,9 +83,9 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 
     # Run north on the slice's west half and back south on its east half
     set half [expr {[llength $members] / 2}]
-    set order [concat \
+    set order [by_clock_net [concat \
         [snake [lrange $members 0 [expr {$half - 1}]] $band 1] \
-        [snake [lrange $members $half end] $band 0]]
+        [snake [lrange $members $half end] $band 0]]]
 
     # Hang the first flop on scan_in
     set scan_in [[block] findBTerm "scan_in\[$chain\]"]
@@ -94,7 +124,8 @@ for {set index 0} {$index < $scan_chains} {incr index} {
         }
     }
     $scan_out connect $previous
-    puts "scan_stitch: chain $chain, [llength $order] flops, scan_in\[$chain\] -> scan_out\[$chain\]"
+    set nets [llength [lsort -unique [lmap inst $order { [[$inst findITerm CLK] getNet] getName }]]]
+    puts "scan_stitch: chain $chain, [llength $order] flops on $nets clock nets, scan_in\[$chain\] -> scan_out\[$chain\]"
 }
 
 estimate_parasitics -placement

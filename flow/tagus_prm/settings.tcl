@@ -98,6 +98,14 @@ set scan_enable_hold_free 1
 set setup_margin 10
 set hold_margin 5
 
+# Delay chains at the queue data inputs, ahead of hold repair: the cell and
+# its delay at each corner with the chain's own load, in ps
+set port_delay_inputs {hdr_key[*] hdr_msg_id[*] post_key[*] post_desc[*] post_src_wild post_tag_wild}
+set port_delay_cell BUFx2_ASAP7_75t_R
+set port_delay_step_fast 13
+set port_delay_step_slow 30
+set port_delay_rounds 3
+
 # Global routing capacity kept back on every layer
 set route_adjustment 0.25
 
