@@ -343,41 +343,57 @@ five slots of slack. A trial global route used 50 to 55% of the channel's
 horizontal tracks, and the descriptor stayed in the channel (run
 ``tagus_prm-place-1``). Signals route on M1 to M7, power on M8 and M9.
 
-The plan put the die at about 400 x 520 um. It follows from the partition
-outline and the strips below, rounded up to the placement grid, and comes
-out at 389.2 x 497.3 um, or 193,581 um2, against the outline goal of at most
-194,000 um2. The height is two partitions, the channel, two macro halos of
-2 um and two core margins of 1.08 um.
+The plan put the die at about 400 x 520 um. Release 1.0 built it at
+389.2 x 497.3 um (193,581 um2, run ``signoff-3``) with a west strip of
+56 um, a 4 um macro gap and a 28 um result strip. From release 1.1 each
+strip's width is derived from what it holds, below, and the die comes out
+at 351.6 x 497.3 um, or 174,889 um2, against the outline goal of at most
+175,000 um2. The strip widths stand in one place, the top's layout
+settings; the floorplan computes the die, the macro positions and the pin
+spans from them. The height is unchanged: two partitions, the 12 um
+channel, two macro halos of 2 um and two core margins of 1.08 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Across the die, west to east
-     - Width
+     - Release 1.0
+     - Release 1.1
      - Derivation
    * - West strip
      - 56 um
-     - see below; about 35 um of it is margin
+     - 28 um
+     - see below
    * - Partitions and channel
+     - 284.4 um
      - 284.4 um
      - 2 x 136.2 um and the 12 um channel
    * - Macro gap
      - 4 um
-     - the partitions' and the descriptor macros' halos of 2 um, so no row
-       of cells is left between them
+     - 2 um
+     - no cell stands between the partitions and the descriptor macros, so
+       the gap needs only the spacing between the two macros' edge shapes;
+       the halos of 2 um overlap in it
    * - Descriptor macros
+     - 16.7 um
      - 16.7 um
      - ``fakeram_256x128``, one column
    * - Result strip
      - 28 um
-     - see below; about half of it is margin
+     - 20.5 um
+     - see below
+   * - Die width
+     - 389.2 um
+     - 351.6 um
+     - the sum, rounded up to the 0.432 um placement grid
 
 ``make report-strips`` measures what each strip holds in the final layout.
-In run ``signoff-2`` it gave these figures. The cell width is the strip's
-logic cells at the placement density of 0.60, spread over the height they
-occupy. The route width is the vertical tracks on M3, M5 and M7 (48.2 a
-micron after the global router's 25% reserve) that the nets lying wholly in
-the strip need at their busiest horizontal cut.
+In run ``signoff-2`` (release 1.0's layout) it gave the figures below. The
+cell width is the strip's logic cells at the placement density of 0.60,
+spread over the height they occupy. The route width is the vertical tracks
+on M3, M5 and M7 (48.2 a micron after the global router's 25% reserve) that
+the nets lying wholly in the strip need at their busiest horizontal cut.
+Hold cells are counted among the cells.
 
 .. list-table::
    :header-rows: 1
@@ -401,16 +417,57 @@ the strip need at their busiest horizontal cut.
      - 399
      - 8.3 um
 
-The cells and the vertical routes use largely different layers, so the west
-strip needs about 20 um and the result strip about 12 um. The result strip
-keeps its width because the descriptor macros' pin face is the tightest spot
-of the top's global route (117% in run ``tagus_prm-place-1``), and every
-read and write of the four macros turns there. The west strip's remaining
-35 um is a margin with no cause in the layout: the width was set with the
-partition flow, before the top was first synthesized, and the outline was
-frozen with the RTL at that width. Its north half holds no logic.
-Taking it out would save about 17,000 um2, or 9% of the die, for a new top
-layout and sign-off run.
+West strip, 28 um. It holds the header and post ingress at the west-edge
+pins, the scheduler, the allocator and, at its south end, the register
+file. Averaged over the strip, its cells and routes would fit in 20 um
+(9.3 um of cells and 11.3 um of routes, counted as if they could not share
+width). The width is set instead by the centre channel's mouth. The
+scheduler drives the command broadcast into the channel there, the queues
+hand their heads to it there, and the pin placer puts the header and post
+pins beside it, so about 1,000 um2 of cells gather within 20 um of the
+mouth (958 um2 in run ``signoff-2``). Every net from the strip to the rest
+of the top leaves through the mouth, because the partitions block M1 to M6
+and M7 runs north-south: the channel has 748 horizontal tracks on M2, M4
+and M6, or 561 after the global router's reserve. In release 1.0, 440 nets
+crossed the strip's east edge. With a 20 um strip the cluster did not fit
+beside the mouth, a third of the ingress moved into the channel, 555 nets
+crossed the strip's edge and the channel's west end overflowed (run
+``tagus_prm-place-2``). Spreading the header and post pins along the edge,
+a soft blockage over the channel and a placement region for the strip's
+units did not keep the cluster out of the channel; the width did. The
+global route left 2,134 overflowing tracks at 24 um and 13 to 69 at 28 um
+(run ``tagus_prm-place-3``), against 6 in release 1.0.
+
+Result strip, 20.5 um. It holds the result registers at the east-edge pins
+and the descriptor macros' read and write logic. Inside the core it is
+19.4 um wide; its cells (3.7 um) and routes (8.3 um) need 12 um together,
+and the rest is kept for the descriptor macros' pin face, where every read
+and write of the four macros turns (117% in run ``tagus_prm-place-1``).
+The result stage's ready input, ``res_ready``, enables the result
+registers and the result queue's slot gates along the strip. At 18.5 um
+the stage spread further north and south, and that path lost 30 ps at
+global route (run ``tagus_prm-place-3``).
+
+Pins. The header and post pins stay on the west edge, the results on the
+east edge, the core clock and reset at the west mouth of the centre
+channel, and scan at the south mouth of the column channel, each placed by
+the pin placer inside the same span as in release 1.0. The AXI4-Lite pins
+and the control clock and reset stay on the south edge from the core's
+corner to 20 um past the west strip; that span shrinks from 75 to 47 um for
+their 108 pins, of which those past the strip stand under the south-west
+partition, whose halo and the core margin leave a band of 3 um below it for
+their routes into the strip on M2, M4 and M6.
+
+Hold cells at the top. Run ``tagus_prm-route-1`` added 2,934 hold cells
+(242 um2, 6.72% of the top's cell area). ``make report-hold-cells`` sorts
+them by the paths they serve: about 1,900 sit on scan links, and about 940
+on the header and post data inputs. Both have one cause: every queue slot
+has a clock gate and a subtree of its own, up to 35 ps apart at the fast
+corner. A scan chain in location order crossed between subtrees at almost
+every link, and each of the 16 slot flops that a data input feeds was padded
+on its own. From release 1.1 the top's chains keep the flops of one clock
+net together, and each queue data input gets one delay chain at its port,
+ahead of its fanout, sized for its latest slot, before hold repair runs.
 
 Budgets
 -------

@@ -66,3 +66,8 @@ reason = "scan flops are swapped in and stitched after placement"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# release 1.1 outline, derived from the strips in the plan's section "Top"
+[[goal]]
+figure = "die_area_um2"
+max = 175000

@@ -6,13 +6,14 @@ set macro_lefs [list $platform/lef/fakeram_256x128.lef $view_dir/prm_part.lef]
 set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $view_dir/prm_part_slow.lib]
 
 # Floorplan, in microns
-# The die follows from the partition outline and these strips.
+# The die, the macro positions and the pin spans follow from the partition
+# outline and these strips.
 set site asap7sc7p5t
 set core_margin 1.08
 set channel 12.0
-set west_strip 56.0
-set ram_gap 4.0
-set result_strip 28.0
+set west_strip 28.0
+set ram_gap 2.0
+set result_strip 20.5
 set ram_mouth 40.0
 
 # Abutted descriptor macros leave the top rd_out pin of the lower one too
