@@ -47,12 +47,14 @@ def main():
     parser = argparse.ArgumentParser(description="Hold buffers must stay under a share of the cell area.")
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", help="cell LEFs; default the platform's RVT, LVT and macro LEFs")
-    parser.add_argument("--prefix", default="hold", help="name of the hold repair's cells, before their number")
+    parser.add_argument("--prefix", default="hold,port_delay",
+                        help="names of the cells added for hold, before their number, comma separated")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="percent of cell area")
     args = parser.parse_args()
 
     sizes, classes = read_lef_sizes(args.lef or default_lefs())
-    hold_name = re.compile(rf"^{re.escape(args.prefix)}\d+$")
+    prefixes = "|".join(re.escape(prefix) for prefix in args.prefix.split(","))
+    hold_name = re.compile(rf"^(?:{prefixes})_?\d+$")
     cells = hold = 0.0
     count = 0
     for name, master in read_components(args.def_file):
@@ -65,7 +67,7 @@ def main():
             hold += sizes[master]
             count += 1
     share = 100.0 * hold / cells if cells else 0.0
-    print(f"check_hold_area: {count} hold cells, {hold:.1f} of {cells:.1f} um2 of cells ({share:.2f}%, limit {args.limit:g}%)")
+    print(f"check_hold_area: {count} hold and port delay cells, {hold:.1f} of {cells:.1f} um2 of cells ({share:.2f}%, limit {args.limit:g}%)")
     if share >= args.limit:
         print("check_hold_area: FAIL")
         return 1

@@ -102,6 +102,24 @@ dict for {name span} $strips {
     dict set busiest $name [list $best $best_y]
 }
 
+# Count the nets that leave the west strip through the centre channel's mouth
+# The partitions block M1 to M6 beside the strip, so every net with pins on
+# both sides of the strip's east edge leaves through the mouth.
+lassign [dict get $strips west] west_low west_high
+set mouth_nets 0
+foreach extent $extents {
+    lassign $extent x0 x1 y0 y1
+    if {$x0 < $west_high && $x1 > $west_high} { incr mouth_nets }
+}
+set mouth_tracks 0
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} continue
+    set level [$layer getRoutingLevel]
+    if {$level < [[[[ord::get_db] getTech] findLayer $min_routing_layer] getRoutingLevel]} continue
+    if {$level > [[[[ord::get_db] getTech] findLayer $max_routing_layer] getRoutingLevel]} continue
+    incr mouth_tracks [expr {int($channel / [microns [$layer getPitch]])}]
+}
+
 # Count the vertical tracks that a micron of strip gives for signals
 set tracks_per_um 0.0
 set layers {}
@@ -139,6 +157,10 @@ dict for {name span} $strips {
         $name $width [dict get $cell_count $name] $area $span_um $cell_width $nets [microns $cut_y] \
         [expr {$nets / $usable_per_um}]]
 }
+puts $out ""
+puts $out [format "mouth: %d nets cross the west strip's east edge, on %d horizontal tracks of the %.1f um channel (%d after the %.2f adjustment, %.0f%% used)" \
+    $mouth_nets $mouth_tracks $channel [expr {int($mouth_tracks * (1.0 - $route_adjustment))}] $route_adjustment \
+    [expr {100.0 * $mouth_nets / ($mouth_tracks * (1.0 - $route_adjustment))}]]
 puts $out ""
 puts $out "cell_um: width that the strip's cells take at the placement density over their span"
 puts $out "net_cut: most nets inside the strip across one horizontal cut, every 5 um"
