@@ -4,9 +4,12 @@ Design review
 The plan was reviewed twice by readers who had no part in it and were given
 only the requirements and the plan. They worked concrete cases through it and
 reported faults that they could show. The first review (R1 to R6) came before
-any design work, the second (S1 to S4) after the interface was written. Each
-row gives the failing case, its severity, what was changed, and the test or
-run that covers it. A row whose test or run has not been made yet says so.
+any design work, the second (S1 to S4) after the interface was written. A
+third review (T1 to T8) took the release 1.1 floorplan of the top, with only
+the statement of work, the plan and the interface, after the first trial
+layouts; P1 is the fault that those trials found first. Each row gives the
+failing case, its severity, what was changed, and the test or run that
+covers it. A row whose test or run has not been made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +128,95 @@ run that covers it. A row whose test or run has not been made yet says so.
        and 700 ps on outputs, and the top's constraints use the same split.
      - Partition and top sign-off timing and the flat timing script, all
        passed (run ``tagus_prm-route-1``).
+   * - P1
+     - The first release 1.1 floorplan gave the west strip 20 um, enough for
+       its cells and routes averaged over the strip. The logic gathers at
+       the centre channel's mouth, and a third of the ingress moved into the
+       channel, whose west end overflowed by 3,388 tracks at global route.
+     - high
+     - The west strip is 28 um, set by the cluster at the mouth. A soft
+       blockage, a placement region and spread pins were tried at 20 um and
+       did not cure it.
+     - Runs ``tagus_prm-place-2`` and ``tagus_prm-place-3``; detailed route
+       with no violation in run ``tagus_prm-route-2``.
+   * - T1
+     - The plan's channel figure, about 300 nets at 55 to 70%, holds in the
+       channel's middle but not at its mouth, which every net leaving the
+       west strip crosses, and the 28 um strip still overflowed at global
+       route (13 to 69 tracks against 6 in release 1.0).
+     - high
+     - The plan now counts the mouth: 417 nets on 577 tracks (72%) in
+       release 1.1, 301 (52%) in release 1.0, and ``make report-strips``
+       reports it. The review's fix, a descriptor sent in two beats, needs
+       an RTL change and was not made, because the RTL is frozen.
+     - ``make report-strips``; the detailed route of run
+       ``tagus_prm-route-2`` has no violation, and sign-off's routing check
+       passed (run ``signoff-4``).
+   * - T2
+     - The plan's fallback for channel overflow, a descriptor route south of
+       the array with pipeline flops, cannot be built: the band below the
+       partitions is 3.08 um of halo and margin with no rows, and the die
+       has about 110 um2 left under the outline goal.
+     - high
+     - The fallback is struck from the plan: it needs an RTL change. The
+       review's other fix, a column channel of 6 um to widen a strip, was
+       not made, because the routed layout needed no more width.
+     - Plan, section "Top"; run ``tagus_prm-route-2``.
+   * - T3
+     - The result strip cut from 28 to 20.5 um leaves 7.4 um beyond its
+       cells and routes for the descriptor macros' pin face, which ran at
+       117% in release 1.0, and the ``res_ready`` slack at that width was
+       not given.
+     - high
+     - Measured rather than changed: at 20.5 um the global route left three
+       gcells at the pin face over capacity (104% at most), the detailed
+       route left none, and ``res_ready`` into the result registers kept
+       its slack (+62.3 ps at global route; 18.5 um lost 30 ps).
+     - Runs ``tagus_prm-place-3`` and ``tagus_prm-route-2``; sign-off slack
+       (run ``signoff-4``).
+   * - T4
+     - The plan did not state the minimum input delay behind the input hold
+       cells, so the delay chains had no defined size or corner, and chain
+       cells were not counted as hold cells.
+     - medium
+     - The plan's budgets state the minimum of 0 ps from the mean arrival
+       at the port registers. The chains are sized at FF with the setup
+       room at SS checked, and the hold-area script counts port delay cells
+       with the hold cells.
+     - ``make report-hold-cells``; the hold-area script, refusing its bad
+       case; sign-off hold at SS and FF (run ``signoff-4``).
+   * - T5
+     - Chains kept together by clock net could cross the header queue's
+       cluster once a slot, at the congested mouth, and the plan gave
+       neither the order of the nets nor the chains' slices.
+     - medium
+     - The plan now states the order and the slices. The routed layout
+       shows no cost at the mouth, and 86 hold cells remain on flop-to-flop
+       paths, scan links included, against about 1,900.
+     - Run ``tagus_prm-route-2``; the scan check's shift through every
+       chain (run ``signoff-4``).
+   * - T6
+     - The slot subtrees, up to 35 ps apart, stay under the port registers,
+       with no figure at SS, and the plan's 16 slot flops per input hold for
+       header inputs only.
+     - low
+     - The port-register window is checked at SS and FF at every stage; the
+       plan gives 16 slots for a header input and 2 for a post input.
+     - Port-register script and sign-off clocks check (run ``signoff-4``).
+   * - T7
+     - The grid and the static IR drop were not derived for a die 9.7%
+       smaller at the same power, and narrow strips could fall between M9
+       straps of one supply.
+     - medium
+     - The grid keeps its pitches over the whole die. M5 and M6 straps of
+       each supply every 5.4 um reach the cell rails, so even the 17.4 um of
+       the result strip outside the halo crosses three of each, and M7 to M9
+       run every 10.8 um. The drop is measured, not derived.
+     - Sign-off grid and ir checks (run ``signoff-4``).
+   * - T8
+     - Arithmetic slips: 20 um for a sum of 20.6, halos left out of the
+       strip widths, and 250 um for nets that run at least 303 um.
+     - low
+     - Corrected in the plan.
+     - Plan, section "Top".
+

@@ -335,13 +335,21 @@ select at the channel's mouth, the four descriptor macros in a column mirrored
 to face the result stage, and the result registers at the east-edge pins.
 
 The command broadcast, the partition results, the claims and the post
-descriptors run along the centre channel, about 300 nets over at most 250 um.
-That fills 55 to 70% of the channel's horizontal tracks, so its global-route
-overflow is watched from the first route. If it overflows, the descriptor
-moves to a route south of the array with pipeline flops, because its write has
-five slots of slack. A trial global route used 50 to 55% of the channel's
-horizontal tracks, and the descriptor stayed in the channel (run
-``tagus_prm-place-1``). Signals route on M1 to M7, power on M8 and M9.
+descriptors run along the centre channel, about 300 nets in its middle. The
+descriptor and message id nets run 303 um or more, from the west strip to
+the descriptor macros' pin face. The channel is 12 um wide and has 770
+horizontal tracks on M2, M4 and M6, or 577 after the global router's 25%
+reserve. Its busiest cut is the mouth at the west strip's east edge, which
+every net that leaves the strip crosses, because the partitions block M1 to
+M6 and M7 runs north-south: 301 nets in release 1.0 (52% of the tracks)
+and 417 in release 1.1 (72%), by ``make report-strips`` on the final
+layouts of runs ``signoff-2`` and ``tagus_prm-route-2``. A trial global route used 50 to 55% of the channel's
+horizontal tracks in its middle (run ``tagus_prm-place-1``). The fallback
+once planned for an overflow, a descriptor route south of the array with
+pipeline flops, is not available: it needs an RTL change, and the band
+below the partitions is 3.08 um of halo and margin with no rows. The west
+strip's width carries that margin instead. Signals route on M1 to M7, power
+on M8 and M9.
 
 The plan put the die at about 400 x 520 um. Release 1.0 built it at
 389.2 x 497.3 um (193,581 um2, run ``signoff-3``) with a west strip of
@@ -419,20 +427,19 @@ Hold cells are counted among the cells.
 
 West strip, 28 um. It holds the header and post ingress at the west-edge
 pins, the scheduler, the allocator and, at its south end, the register
-file. Averaged over the strip, its cells and routes would fit in 20 um
-(9.3 um of cells and 11.3 um of routes, counted as if they could not share
-width). The width is set instead by the centre channel's mouth. The
+file. Inside the core it is 26.9 um wide, and 24.9 um of that lies outside
+the partitions' halo. Averaged over the strip, its cells and routes would
+fit in 20.6 um (9.3 um of cells and 11.3 um of routes, counted as if they
+could not share width). The width is set instead by the centre channel's mouth. The
 scheduler drives the command broadcast into the channel there, the queues
 hand their heads to it there, and the pin placer puts the header and post
 pins beside it, so about 1,000 um2 of cells gather within 20 um of the
-mouth (958 um2 in run ``signoff-2``). Every net from the strip to the rest
-of the top leaves through the mouth, because the partitions block M1 to M6
-and M7 runs north-south: the channel has 748 horizontal tracks on M2, M4
-and M6, or 561 after the global router's reserve. In release 1.0, 440 nets
-crossed the strip's east edge. With a 20 um strip the cluster did not fit
-beside the mouth, a third of the ingress moved into the channel, 555 nets
-crossed the strip's edge and the channel's west end overflowed (run
-``tagus_prm-place-2``). Spreading the header and post pins along the edge,
+mouth (958 um2 in run ``signoff-2``), and every net from the strip to the
+rest of the top leaves through the mouth (see above). With a 20 um strip
+the cluster did not fit beside the mouth, and a third of the ingress moved
+into the channel. At placement 555 nets then crossed the strip's edge,
+against 440 at the same stage of release 1.0, and the channel's west end
+overflowed (run ``tagus_prm-place-2``). Spreading the header and post pins along the edge,
 a soft blockage over the channel and a placement region for the strip's
 units did not keep the cluster out of the channel; the width did. The
 global route left 2,134 overflowing tracks at 24 um and 13 to 69 at 28 um
@@ -440,9 +447,15 @@ global route left 2,134 overflowing tracks at 24 um and 13 to 69 at 28 um
 
 Result strip, 20.5 um. It holds the result registers at the east-edge pins
 and the descriptor macros' read and write logic. Inside the core it is
-19.4 um wide; its cells (3.7 um) and routes (8.3 um) need 12 um together,
-and the rest is kept for the descriptor macros' pin face, where every read
-and write of the four macros turns (117% in run ``tagus_prm-place-1``).
+19.4 um wide, and 17.4 um of that lies outside the descriptor macros'
+halo. Its cells (3.7 um) and routes (8.3 um) need 12 um together, and the
+rest is kept for the descriptor macros' pin face, where every read and
+write of the four macros turns. In release 1.0 the pin face reached 117%
+of the router's capacity at placement (run ``tagus_prm-place-1``). At
+20.5 um the global route left three gcells there over capacity, the
+tightest at 104%, and the detailed route left no violation (run
+``tagus_prm-route-2``).
+
 The result stage's ready input, ``res_ready``, enables the result
 registers and the result queue's slot gates along the strip. At 18.5 um
 the stage spread further north and south, and that path lost 30 ps at
@@ -460,14 +473,21 @@ their routes into the strip on M2, M4 and M6.
 
 Hold cells at the top. Run ``tagus_prm-route-1`` added 2,934 hold cells
 (242 um2, 6.72% of the top's cell area). ``make report-hold-cells`` sorts
-them by the paths they serve: about 1,900 sit on scan links, and about 940
+them by the paths they serve: about 1,900 sit on scan links, and 839
 on the header and post data inputs. Both have one cause: every queue slot
 has a clock gate and a subtree of its own, up to 35 ps apart at the fast
 corner. A scan chain in location order crossed between subtrees at almost
-every link, and each of the 16 slot flops that a data input feeds was padded
-on its own. From release 1.1 the top's chains keep the flops of one clock
-net together, and each queue data input gets one delay chain at its port,
-ahead of its fanout, sized for its latest slot, before hold repair runs.
+every link, and each slot flop that a data input feeds (16 for a header
+input, 2 for a post input) was padded on its own. From release 1.1 the
+top's chains keep the flops of one clock net together, and each queue data
+input gets one delay chain at its port, ahead of its fanout, before hold
+repair runs. The chains are sized from the worst hold at FF and topped up
+once, and a port gets one only where its setup at SS keeps the repair
+margin; they only add delay, so hold at SS gains. Their cells count as hold
+cells against the 10% limit. The top's four chains are still vertical
+slices of the die, west to east, each running north on its west half and
+south on its east half; within a slice the flops of one clock net follow
+one another, and the nets come in the mean order of their flops.
 
 Budgets
 -------
@@ -506,6 +526,12 @@ Budgets
    * - Hold buffers
      - under 10% of cell area at each level, at most one hold cell planned
        per SRAM input (2,640 in a partition)
+
+Every port budget has a minimum of 0 ps, counted like the maximum from the
+mean clock arrival at the level's port registers. An input may therefore
+change as soon as the clock reaches those registers, and a port register
+clocked later than the mean needs that difference, the hold time and the
+8 ps of uncertainty in its input path at FF.
 
 The figures for the SRAM paths rest on the kit's typical-only SRAM model and
 are estimates.
