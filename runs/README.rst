@@ -118,3 +118,33 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 1,803 / 3,596
      - `release-1.0 <release-1.0.rst>`_
+   * - tagus_prm-place-2
+     - top
+     - global route, west strip 20 um (trials)
+     - +56.3 (global route)
+     - 0
+     - +5.0 (FF, global route)
+     - 3,388 tracks in the centre channel's west end
+     - not routed
+     - 
+     - `tagus_prm-place-2 <tagus_prm-place-2.rst>`_
+   * - tagus_prm-place-3
+     - top
+     - global route, six strip splits
+     - +32.6 to +67.4 (global route)
+     - 0
+     - +5.0 to +6.8 (FF, global route)
+     - 13 to 2,134 tracks; 34 for the split kept
+     - not routed
+     - 
+     - `tagus_prm-place-3 <tagus_prm-place-3.rst>`_
+   * - tagus_prm-route-2
+     - top
+     - GDS, release 1.1 outline
+     - +67.6 (final report)
+     - 0
+     - +5.9 (FF, final report)
+     - 34 tracks at global route, none after detailed route
+     - 0 (router)
+     - 3,410
+     - `tagus_prm-route-2 <tagus_prm-route-2.rst>`_
