@@ -62,14 +62,76 @@ if {$command ne ""} {
 }
 file delete $raw
 
-# Measure each reference pin against the mean arrival
+# Count the other modes' budgets from the function mode's mean arrival
+# With scan_en held at 1, the timer passes no edge through the clock gates,
+# so the gated flops drop out of this mode's mean, which then lies a few ps
+# from the mean that sign-off finds with every flop clocked. The tree is the
+# same in every mode, so the budgets count from the register clocked here
+# that lies nearest the function mode's mean at every corner.
 proc rise_latency {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
     if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
-        error "no rising clock arrival at $pin at $corner"
+        return {}
     }
     return [expr {($early + $late) / 2}]
 }
+set function_means {}
+if {$mode ne "func"} {
+    set function_sdc $handoff_dir/$design.func.sdc
+    if {![file exists $function_sdc]} {
+        error "write $function_sdc before the $mode constraints"
+    }
+    set clock ""
+    set function [open $function_sdc]
+    while {[gets $function line] >= 0} {
+        if {[regexp {^# Port budgets of (\S+) count} $line -> clock]} continue
+        if {$clock ne "" && [regexp {^#\s+(SS|TT|FF)\s+(-?[\d.]+)\s} $line -> code mean]} {
+            dict set function_means $clock $code $mean
+        }
+    }
+    close $function
+    set replaced {}
+    dict for {clock pins} $references {
+        if {![dict exists $function_means $clock]} {
+            error "$clock has no mean arrival in $function_sdc"
+        }
+        set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+        set best {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            if {[get_property [$pin instance] is_macro]} continue
+            set name [get_full_name $pin]
+            set worst 0.0
+            foreach corner $corners {
+                set at [rise_latency $name $corner]
+                if {$at eq ""} {
+                    set worst {}
+                    break
+                }
+                set apart [expr {abs($at - $edge - [dict get $function_means $clock [dict get $corner_codes $corner]])}]
+                set worst [expr {max($worst, $apart)}]
+            }
+            if {$worst eq ""} continue
+            if {$best eq "" || $worst < [lindex $best 0]} { set best [list $worst $name] }
+        }
+        if {$best eq ""} {
+            error "no register of $clock is clocked in mode $mode"
+        }
+        set new_pin [lindex $best 1]
+        foreach old_pin [dict keys $pins] {
+            set lines [lmap line $lines {
+                if {[string first "-clock \[get_clocks \{$clock\}\]" $line] >= 0} {
+                    string map [list "-reference_pin \[get_pins \{$old_pin\}\]" "-reference_pin \[get_pins \{$new_pin\}\]"] $line
+                } else {
+                    set line
+                }
+            }]
+        }
+        dict set replaced $clock [dict create $new_pin 1]
+    }
+    set references $replaced
+}
+
+# Measure each reference pin against the mean arrival
 set notes {}
 dict for {clock pins} $references {
     if {[dict size $pins] != 1} {
@@ -77,13 +139,26 @@ dict for {clock pins} $references {
     }
     set pin [lindex [dict keys $pins] 0]
     lappend notes "# Port budgets of $clock count from the clock pin $pin,"
-    lappend notes "# the register nearest the mean clock arrival at every corner (ps):"
+    if {[dict size $function_means]} {
+        lappend notes "# the register clocked in this mode nearest the function mode's mean arrival at every corner (ps):"
+    } else {
+        lappend notes "# the register nearest the mean clock arrival at every corner (ps):"
+    }
     lappend notes [format "#   %-8s %10s %10s %8s" corner mean pin apart]
     foreach corner $corners {
+        set code [dict get $corner_codes $corner]
         set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
-        set mean [mean_clock_arrival $clock $corner]
-        set at [expr {[rise_latency $pin $corner] - $edge}]
-        lappend notes [format "#   %-8s %10.1f %10.1f %8.1f" [dict get $corner_codes $corner] $mean $at [expr {$at - $mean}]]
+        if {[dict size $function_means]} {
+            set mean [dict get $function_means $clock $code]
+        } else {
+            set mean [mean_clock_arrival $clock $corner]
+        }
+        set at [rise_latency $pin $corner]
+        if {$at eq ""} {
+            error "no rising clock arrival at $pin at $corner"
+        }
+        set at [expr {$at - $edge}]
+        lappend notes [format "#   %-8s %10.1f %10.1f %8.1f" $code $mean $at [expr {$at - $mean}]]
     }
 }
 
