@@ -148,3 +148,23 @@ Area is standard-cell area without macros.
      - 0 (router)
      - 3,410
      - `tagus_prm-route-2 <tagus_prm-route-2.rst>`_
+   * - prm_part-signoff-4
+     - partition
+     - whole sign-off of record, layout of release 1.0
+     - +91.0 (sign-off)
+     - 0
+     - +10.3 (FF, sign-off)
+     - none
+     - 0 (router), 0 (drc)
+     - 1,803
+     - `signoff-4 <signoff-4.rst>`_
+   * - tagus_prm-signoff-4
+     - top
+     - whole sign-off of record on the release 1.1 outline
+     - +61.6 (sign-off), +64.5 (flat)
+     - 0
+     - +5.6 (FF, sign-off and flat)
+     - 34 tracks at global route, none after detailed route
+     - 0 (router), 0 (drc)
+     - 3,410
+     - `signoff-4 <signoff-4.rst>`_

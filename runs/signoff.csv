@@ -25,16 +25,16 @@ tagus_prm,bench_match_rate_mps,166.7
 tagus_prm,bench_miss_rate_mps,833.3
 tagus_prm,bench_window_end_ns,9709.8
 tagus_prm,bench_window_start_ns,2509.8
-tagus_prm,cell_area_um2,3595.63
-tagus_prm,core_area_um2,191670
-tagus_prm,die_area_um2,193581
+tagus_prm,cell_area_um2,3409.55
+tagus_prm,core_area_um2,173059
+tagus_prm,die_area_um2,174889
 tagus_prm,excepted_endpoints,8
 tagus_prm,exceptions,10
-tagus_prm,hold_slack_ns,0.006033
+tagus_prm,hold_slack_ns,0.005639
 tagus_prm,max_delays_ns,13.6
 tagus_prm,period_ns,1.2
-tagus_prm,power_mw,253.997
-tagus_prm,setup_slack_ns,0.069282
+tagus_prm,power_mw,253.783
+tagus_prm,setup_slack_ns,0.061561
 tagus_prm,synth_cells,12413
 tagus_prm,timed_endpoints,25932
-tagus_prm,wire_length_um,305081
+tagus_prm,wire_length_um,309411
