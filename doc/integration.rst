@@ -7,9 +7,12 @@ inside it. You place it as a macro, connect its supply straps on M9, and
 balance your clock trees against its insertion delay. The behaviour at its
 ports is given in *Tagus-PRM interface*.
 
-Every figure on this page was measured on the signed-off layouts of run
-``signoff-2``, and each table says what it was read from. Where a figure was
-not measured, the page says so.
+This page describes release 1.1. The top's figures were measured on its
+layout signed off in run ``signoff-4``; the partition's layout has not
+changed since run ``signoff-2``, and its figures come from there. Each table
+says what it was read from. Where a figure was not measured, the page says
+so. Release 1.0 (commit 7e587e4) had a wider top of 389.232 x 497.340 um
+with the same ports and partition.
 
 Hand-off kit
 ------------
@@ -44,7 +47,8 @@ manifest lists each file of the kit.
      - Every file of the kit, listed.
 
 The block uses RVT and LVT cells only. The project's SLVT check passed on
-the final DEF and netlist of both levels (run ``signoff-2``).
+the final DEF and netlist of both levels (runs ``signoff-2`` and
+``signoff-4``).
 
 Outline
 -------
@@ -54,7 +58,7 @@ die area, the LEF abstract (``FOREIGN`` at 0 0, no origin offset) and the GDS
 boundary (layer 235/0) all start at (0, 0). The GDS database unit is
 0.25 nm.
 
-.. list-table:: Outline and placement (DEF, LEF and GDS of run ``signoff-2``)
+.. list-table:: Outline and placement (DEF, LEF and GDS of runs ``signoff-4`` and ``signoff-2``)
    :header-rows: 1
 
    * - Level
@@ -62,19 +66,19 @@ boundary (layer 235/0) all start at (0, 0). The GDS database unit is
      - Die area (um2)
      - Placement
    * - ``tagus_prm``
-     - 389.232 x 497.340
-     - 193,580.6
+     - 351.648 x 497.340
+     - 174,888.6
      - placed by you
    * - ``prm_part``
      - 136.188 x 239.490
      - 32,615.7
-     - ``u_part0`` at (56.016, 254.670) N, ``u_part1`` at (204.192, 254.670)
-       N, ``u_part2`` at (56.016, 3.180) FS, ``u_part3`` at (204.192, 3.180)
+     - ``u_part0`` at (28.032, 254.670) N, ``u_part1`` at (176.208, 254.670)
+       N, ``u_part2`` at (28.032, 3.180) FS, ``u_part3`` at (176.208, 3.180)
        FS
    * - ``fakeram_256x128``
      - 16.720 x 84.000
      - 1,404.5
-     - four, FN, at x 344.376 and y 60.576, 144.672, 268.704 and 352.800
+     - four, FN, at x 314.376 and y 60.576, 144.672, 268.704 and 352.800
 
 The top routes its signals up to M7 and each partition up to M6. The
 top's abstract blocks M1 to M9 over the whole outline, so none of your
@@ -85,9 +89,13 @@ Pins
 
 The pins were placed by the router's pin placer, which orders them by their
 wiring and not by bit. Each signal pin is a 0.084 x 0.024 um shape at the die
-edge, at a pitch of at least 0.096 um. The north edge has no pins.
+edge, at a pitch of at least 0.096 um. The north edge has no pins. Release
+1.1 keeps every interface on the same edge and inside the same span as
+release 1.0, but the pin placer chose new positions within it, and the
+AXI4-Lite and scan pins moved west with the narrower west strip. Take the
+positions from the release's LEF, not from release 1.0's.
 
-.. list-table:: Pins of ``tagus_prm`` (DEF ``PINS`` section, run ``signoff-2``)
+.. list-table:: Pins of ``tagus_prm`` (DEF ``PINS`` section, run ``signoff-4``)
    :header-rows: 1
 
    * - Interface
@@ -99,51 +107,52 @@ edge, at a pitch of at least 0.096 um. The north edge has no pins.
      - ``hdr_*``, 78 pins
      - West
      - M4
-     - y 235.452 to 258.588, interleaved with ``post_*``
+     - y 237.660 to 274.428, interleaved with ``post_*``
    * - Post
      - ``post_*``, 192 pins
      - West
      - M4
-     - y 235.548 to 261.276, except ``post_valid`` at 138.684 and
-       ``post_ready`` at 141.564
+     - y 238.716 to 264.828, except ``post_valid`` at 138.780 and
+       ``post_ready`` at 138.684
    * - Core clock and reset
      - ``clk``, ``rst_n``
      - West
      - M4
-     - y 244.764 and 245.436, among the header and post pins
+     - y 252.636 and 244.764, among the header and post pins
    * - Result
      - ``res_*``, 157 pins
      - East
      - M4
-     - y 223.932 to 259.356
+     - y 200.028 to 254.556
    * - Register file
      - ``axi_*``, 106 pins
      - South
      - M5
-     - x 40.092 to 55.068
+     - x 13.020 to 37.884; those east of x 28.032 stand under ``u_part2``,
+       and their routes reach the west strip in the 3.18 um below it
    * - Control clock and reset
      - ``ctl_clk``, ``ctl_rst_n``
      - South
      - M5
-     - x 45.372 and 44.508, among the ``axi_*`` pins
+     - x 18.108 and 17.340, among the ``axi_*`` pins
    * - Scan
      - ``scan_in[11:0]``, ``scan_out[11:0]``, ``scan_en``
      - South
      - M5
-     - x 182.268 to 214.140 in three groups: chains 0, 1, 4 and 5 with
-       ``scan_en`` at 182.268 to 183.036, chains 8 to 11 (less
-       ``scan_in[9]``) at 183.132 to 195.516, and chains 2, 3, 6 and 7 with
-       ``scan_in[9]`` at 213.276 to 214.140
+     - x 154.236 to 186.108 in three groups: chains 0, 1, 4 and 5 with
+       ``scan_en`` and ``scan_in[8]``, ``[10]`` and ``[11]`` at 154.236 to
+       155.292, ``scan_out[8]`` to ``[11]`` at 175.068 to 175.356, and
+       chains 2, 3, 6 and 7 with ``scan_in[9]`` at 185.244 to 186.108
    * - Supply
      - ``VDD``, ``VSS``
      - whole area
      - M9
-     - 36 vertical straps of each net, 1.6 um wide, from y 1.071 to 496.269.
-       ``VDD`` straps are centred at x = 6.28 + 10.8k and ``VSS`` straps at
-       x = 3.08 + 10.8k (k = 0 to 35).
+     - vertical straps 1.6 um wide, from y 1.071 to 496.269: 32 of
+       ``VDD`` centred at x = 6.28 + 10.8k (k = 0 to 31) and 33 of ``VSS``
+       at x = 3.08 + 10.8k (k = 0 to 32)
 
-Note that ``post_valid`` and ``post_ready`` sit about 94 um south of the rest
-of the post interface. The exact position of every pin is in the LEF.
+Note that ``post_valid`` and ``post_ready`` sit about 100 um south of the
+rest of the post interface. The exact position of every pin is in the LEF.
 
 The M9 straps are the block's only supply pins. Connect your grid to them
 from above. Inside the block, M8 straps cross them, M7 straps reach the
@@ -197,13 +206,13 @@ Clocks
 
 The table gives the clock arrival at every sink, from the block's clock pin,
 measured flat across both levels by the project's flat timing check
-(``make flat-timing``) on the layouts of run ``signoff-2``. Ranges are the
+(``make flat-timing``) on the layouts of run ``signoff-4``. Ranges are the
 latest arrivals, with the constraints' 5% late derate. The port register rows
 give the mean of early and late arrival at the registers that meet the ports,
 which is the point from which the port budgets below are counted. Balance
 your neighbours' trees against those rows.
 
-.. list-table:: Clock insertion delay (flat timing, run ``signoff-2``)
+.. list-table:: Clock insertion delay (flat timing, run ``signoff-4``)
    :header-rows: 1
 
    * - Clock
@@ -213,47 +222,49 @@ your neighbours' trees against those rows.
      - Cap (ps)
    * - ``clk``
      - 5,788 flops of the top
-     - 368.6 to 411.4
-     - 237.5 to 254.7
+     - 324.8 to 363.9
+     - 199.7 to 241.6
      - 595
    * - ``clk``
      - 5,752 flops in the partitions
-     - 371.7 to 397.9
-     - 223.9 to 247.5
+     - 331.0 to 348.5
+     - 205.2 to 222.5
      - 595
    * - ``clk``
      - 40 plane SRAMs
-     - 364.4 to 384.6
-     - 218.2 to 241.5
+     - 323.7 to 335.2
+     - 199.5 to 216.5
      - 595
    * - ``clk``
      - 4 descriptor SRAMs
-     - 327.4 to 360.2
-     - 209.5 to 223.2
+     - 276.2 to 300.5
+     - 169.7 to 194.7
      - 595
    * - ``ctl_clk``
      - 125 flops
-     - 407.6 to 409.7
-     - 213.6 to 215.6
+     - 334.6 to 336.8
+     - 175.8 to 177.8
      - 714
    * - ``clk``
-     - 2,061 port registers of the top, mean
-     - 370.2, all within 23.6
-     - 228.0, all within 7.5
+     - 2,057 port registers of the top, mean
+     - 317.3, all within 21.4
+     - 199.8, all within 25.6
      -
    * - ``ctl_clk``
      - 124 port registers, mean
-     - 384.6, all within 1.0
-     - 202.4, all within 0.9
+     - 315.6, all within 1.1
+     - 166.7, all within 1.0
      -
 
-The skew of ``clk`` is 42.8 ps at SS and 30.8 ps at FF over its 11,540 flops,
-and 83.9 ps and 45.2 ps with the SRAMs included. The skew of ``ctl_clk`` is
-2.1 ps and 2.0 ps over its 125 flops. The limit is 100 ps per clock. The
+The skew of ``clk`` is 39.1 ps at SS and 41.9 ps at FF over its 11,540 flops,
+and 87.7 ps and 71.9 ps with the SRAMs included. The skew of ``ctl_clk`` is
+2.2 ps and 2.1 ps over its 125 flops. The limit is 100 ps per clock. The
 sign-off of the top alone, which sees each partition through its Liberty
-view, puts the mean arrival at the ``clk`` port registers at 387.4 ps (SS)
-and 241.0 ps (FF), and at the ``ctl_clk`` port registers at 383.8 ps and
-202.0 ps.
+view, puts the mean arrival at the ``clk`` port registers at 329.8 ps (SS)
+and 206.4 ps (FF), and at the ``ctl_clk`` port registers at 314.6 ps and
+166.2 ps. It reads the latest ``clk`` port register 31.6 ps after that mean
+at FF (its bar is 60 ps), where the flat check, with its own extraction,
+reads 25.6 ps.
 
 ``ctl_clk`` (2.4 ns) must be divided from ``clk`` (1.2 ns) outside the block,
 with each rising edge of ``ctl_clk`` on every second rising edge of ``clk``,
@@ -262,10 +273,10 @@ times the paths between the two clocks as synchronous, with both clocks
 starting at 0 and no offset between their pins. Any skew between the
 ``clk`` and ``ctl_clk`` pins therefore comes out of the hold slack between
 the two clocks. The flat timing check (``make flat-timing``) reports the
-worst path between the two clocks. On the layouts of run ``signoff-2`` it
-gave these margins, in function mode (run ``signoff-3``):
+worst path between the two clocks. On the layouts of run ``signoff-4`` it
+gave these margins, in function mode:
 
-.. list-table:: Hold slack between the clocks (flat timing, run ``signoff-3``)
+.. list-table:: Hold slack between the clocks (flat timing, run ``signoff-4``)
    :header-rows: 1
 
    * - Paths
@@ -274,13 +285,13 @@ gave these margins, in function mode (run ``signoff-3``):
      - FF
    * - ``clk`` flops to ``ctl_clk`` flops (counters into the register file)
      - ``ctl_clk`` later than ``clk``
-     - 49.4 ps
-     - 54.3 ps
+     - 43.7 ps
+     - 39.9 ps
    * - ``ctl_clk`` flops to ``clk`` flops and ports (register file to
-       ``scan_out[9]``)
+       ``scan_out[8]``)
      - ``ctl_clk`` earlier than ``clk``
-     - 134.6 ps
-     - 35.6 ps
+     - 142.8 ps
+     - 38.2 ps
 
 Keep the skew between the two pins well under these margins. In shift mode
 both clocks run at the same 10 ns period with aligned rising edges.
@@ -294,7 +305,7 @@ side must fit in it. Every minimum delay is 0 ps, so your inputs must not
 change before the clock reaches the block's port registers, and the block's
 outputs may change as soon as it does.
 
-.. list-table:: Port budgets (block constraints and sign-off limits, run ``signoff-2``)
+.. list-table:: Port budgets (block constraints and sign-off limits, run ``signoff-4``)
    :header-rows: 1
 
    * - Ports
@@ -334,9 +345,9 @@ outputs may change as soon as it does.
 
 Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
 with a 4 fF load, in both modes. The ready and result outputs come straight
-from flops. With these budgets the worst flat setup slack is +67.4 ps at SS,
-on ``res_ready`` into the result register, and the worst hold slack is
-+5.9 ps at FF, on ``axi_wdata[0]`` into the register file.
+from flops. With these budgets the worst flat setup slack is +64.5 ps at SS,
+on ``res_ready`` into a result queue slot's clock gate, and the worst hold
+slack is +5.6 ps at FF, on ``axi_rready`` into the register file.
 
 Resets and flush
 ----------------
@@ -356,7 +367,7 @@ reset are given in *Tagus-PRM interface*, sections "Clocks and resets" and
   complete.
 - After a core reset, ``hdr_ready`` and ``post_ready`` rise only when the
   plane clear ends, 64 ``clk`` cycles after the synchronized release in run
-  ``signoff-2``'s bench. Wait for the ready outputs rather than counting
+  ``signoff-4``'s bench. Wait for the ready outputs rather than counting
   cycles.
 - A control reset drops any AXI transaction in progress without a response,
   so your AXI master must be reset by the same ``ctl_rst_n``. A flush request
@@ -377,18 +388,21 @@ reset are given in *Tagus-PRM interface*, sections "Clocks and resets" and
   extra wait.
 
 The bench's ``core_reset``, ``ctl_reset`` and ``flush`` tests passed on the
-RTL and on the final netlist in run ``signoff-2``.
+RTL and on the final netlist in run ``signoff-4``.
 
 Scan
 ----
 
 The block has 12 scan chains. Hold ``scan_en`` at 0 in function. In shift,
 set ``scan_en`` to 1, which also opens every clock gate, and run ``clk`` and
-``ctl_clk`` at 10 ns with aligned rising edges. Chain 9 runs through the
-register file on ``ctl_clk`` and the counters on ``clk``, so its shift hold
-between the two rests on the trees staying balanced (see "Clocks").
+``ctl_clk`` at 10 ns with aligned rising edges. Chains 8 and 9 each run
+through part of the register file on ``ctl_clk`` and through flops on
+``clk``, so their shift hold between the two rests on the trees staying
+balanced (see "Clocks"). In release 1.0 only chain 9 did; release 1.1 keeps
+the flops of one clock net together along each chain, and the register
+file now straddles the two western slices.
 
-.. list-table:: Scan chains (project's scan check on the routed netlists of run ``signoff-2``)
+.. list-table:: Scan chains (project's scan check on the routed netlists of runs ``signoff-2`` and ``signoff-4``)
    :header-rows: 1
 
    * - Chains
@@ -399,12 +413,16 @@ between the two rests on the trees staying balanced (see "Clocks").
      - chains ``2k`` and ``2k + 1`` run through partition ``u_part{k}``
      - 719
      - inverted
-   * - 8 and 10
-     - the top, ``clk`` only
+   * - 8
+     - the top, 1,422 flops on ``clk`` and 55 on ``ctl_clk``
      - 1,477
      - inverted
    * - 9
-     - the top, 1,354 flops on ``clk`` and 123 on ``ctl_clk``
+     - the top, 1,409 flops on ``clk`` and 68 on ``ctl_clk``
+     - 1,477
+     - inverted
+   * - 10
+     - the top, ``clk`` only
      - 1,477
      - inverted
    * - 11
@@ -416,9 +434,8 @@ between the two rests on the trees staying balanced (see "Clocks").
 data it passes on, and a chain of odd length delivers its input inverted. The
 four flops of the two reset synchronizers are in no chain. The scan check
 traced every chain in the routed netlists and shifted data through all 12 in
-simulation, with the lengths and polarities above. They are the same as in
-the placed netlists of runs ``prm_part-place-1`` and ``tagus_prm-place-1``.
-No test patterns were generated.
+simulation, with the lengths and polarities above. No test patterns were
+generated.
 
 Power
 -----
@@ -429,7 +446,7 @@ sign-off report gives no current figure. They are averages over the workload.
 The IR drop is the sign-off's static drop, with the supplies taken as ideal
 at each level's own pins.
 
-.. list-table:: Power and static IR drop (sign-off reports, run ``signoff-2``)
+.. list-table:: Power and static IR drop (sign-off reports, runs ``signoff-2`` and ``signoff-4``)
    :header-rows: 1
 
    * - Level
@@ -445,21 +462,23 @@ at each level's own pins.
      - 0.25% (1.74 mV)
      - 1%
    * - ``tagus_prm``, whole block
-     - 254.0 mW
-     - 362.9 mA
-     - 0.91% (6.39 mV)
-     - 0.80% (5.61 mV)
+     - 253.8 mW
+     - 362.5 mA
+     - 1.21% (8.47 mV)
+     - 1.04% (7.27 mV)
      - 2%
    * - partition and top together
      -
      -
-     - 1.16%
-     - 1.05%
+     - 1.46%
+     - 1.29%
      - 3%
 
-Your grid must deliver 362.9 mA on average into the ``VDD`` straps and take
-the same from the ``VSS`` straps. Of the block's 254.0 mW, the four partitions
-take 223.2 mW, the descriptor SRAMs 25.5 mW and the top's own cells 5.3 mW.
+Your grid must deliver 362.5 mA on average into the ``VDD`` straps and take
+the same from the ``VSS`` straps. Of the block's 253.8 mW, the four partitions
+take 223.2 mW, the descriptor SRAMs 25.5 mW and the top's own cells 5.1 mW.
+The top's drop rose from 0.91% in release 1.0, because the same power
+flows through a die 9.7% smaller with fewer M9 straps.
 The top's drop is measured from its M9 straps to the partitions' pins and its
 own cells, and the partition's from its M6 pins, so the two add up. Any drop
 in your grid up to the M9 straps is in neither figure.
@@ -484,7 +503,7 @@ from a simulation without cell delays.
 Not checked
 -----------
 
-These were not checked in run ``signoff-2``:
+These were not checked in runs ``signoff-2`` and ``signoff-4``:
 
 - LVS of the block merged with the chip. Within the block, the kit has no LVS
   deck, so the sign-off traced the GDS's metal and vias to the cells' pins and
@@ -492,7 +511,7 @@ These were not checked in run ``signoff-2``:
 - The SRAM layouts. The GDS holds the SRAMs as empty cells, so their layouts
   must be merged at chip level, and no DRC or LVS has been run inside them.
 - DRC of the whole area. The kit's deck ran on 68 of the partition's 336
-  windows and 390 of the top's 1,950 windows, and markers in rules that the
+  windows and 360 of the top's 1,800 windows, and markers in rules that the
   kit's stock blocks also break were not judged.
 - Antenna rules, which the kit does not have.
 - Electromigration of wires and vias.
