@@ -84,7 +84,8 @@ covers it. A row whose test or run has not been made yet says so.
      - ``ENTRIES`` stays at 256, its largest setting. The state lives in the
        plane and descriptor macros, so little logic surrounds them, and the
        design is not padded. A partition has 17,572 placed instances and the
-       design 90,729. The outlines were sized from the measured cell area.
+       design 90,729 (88,705 with the release 1.1 top). The outlines were
+       sized from the measured cell area.
      - Runs ``prm_part-place-1``, ``prm_part-route-1`` and
        ``tagus_prm-route-1``; sign-off's size limits (run
        ``signoff-2``).

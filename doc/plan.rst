@@ -16,8 +16,9 @@ it, with the figures measured on the built design.
 
 The statement of work estimated about 26,000 placed instances per partition
 and 114,000 in all. As built, a partition has 17,572 placed instances and the
-whole design 90,729, of which 13,192 are taps and endcaps at the top (runs
-``prm_part-route-1`` and ``tagus_prm-route-1``, fill not counted). The state
+whole design 88,705, of which 11,369 are taps and endcaps at the top (runs
+``prm_part-route-1`` and ``signoff-4``, fill not counted; 90,729 with the
+wider top of release 1.0). The state
 of the matcher lives in the plane macros and the descriptor store, so little
 logic surrounds them, and ``ENTRIES`` is already at its largest setting (see
 Units). The size is not padded to reach the estimate.
