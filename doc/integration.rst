@@ -7,7 +7,7 @@ inside it. You place it as a macro, connect its supply straps on M9, and
 balance your clock trees against its insertion delay. The behaviour at its
 ports is given in *Tagus-PRM interface*.
 
-This page describes release 1.1. The top's figures were measured on its
+This page describes release 1.1 (commit 954f4aa). The top's figures were measured on its
 layout signed off in run ``signoff-4``; the partition's layout has not
 changed since run ``signoff-2``, and its figures come from there. Each table
 says what it was read from. Where a figure was not measured, the page says

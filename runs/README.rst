@@ -168,3 +168,13 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 3,410
      - `signoff-4 <signoff-4.rst>`_
+   * - release-1.1
+     - both
+     - fresh clone of 954f4aa: make signoff and the release bars
+     - +91.0 / +61.6 (sign-off), +64.5 (flat)
+     - 0
+     - +10.3 / +5.6 (FF, sign-off)
+     - none
+     - 0 (router), 0 (drc)
+     - 1,803 / 3,410
+     - `release-1.1 <release-1.1.rst>`_

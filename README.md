@@ -11,11 +11,11 @@ on ASAP7 with RVT and LVT cells only (no SLVT), at 833 MHz.
 
 <img src="runs/images/tagus_prm_route_2.png" width="260" alt="tagus_prm after routing, run tagus_prm-route-2, signed off in run signoff-4">
 
-**Release 1.0 is commit 7e587e4** (run `release-1.0`, outline 389.2 x
-497.3 um). The layout described below, signed off in run `signoff-4`, keeps
-the RTL, the partition and every target of release 1.0, shrinks the top's
-die to 351.6 x 497.3 um (174,889 um2, goal at most 175,000 um2) and cuts
-its hold cells from 2,934 to 869; it is the candidate for release 1.1.
+**Release 1.1 is commit 954f4aa** (run `release-1.1`). It keeps the RTL,
+the partition and every target of release 1.0, shrinks the top's die to
+351.6 x 497.3 um (174,889 um2, goal at most 175,000 um2) and cuts its hold
+cells from 2,934 to 869. Release 1.0 is commit 7e587e4 (run `release-1.0`,
+outline 389.2 x 497.3 um).
 
 **Status: signed off at both levels.** The sign-off command says SIGNOFF
 PASS on the partition (28 checks) and on the top (29 checks, the levels
@@ -27,7 +27,9 @@ passed on the same layout: flat timing across both levels, the hand-off
 kit's timing against sign-off, the clock-tree, port-register, hold-buffer,
 floorplan and SLVT scripts, the scan shift and four-state reset
 simulations, and the equivalence of both levels' routed netlists with their
-RTL. What is still open is listed below.
+RTL. Run `release-1.1` repeated all of it from a fresh clone, with the
+same GDS, and passed the release bars at both levels (29 and 30 checks).
+What is still open is listed below.
 
 - The plane macros are clocked only 1 to 10 ps ahead of the flops that drive
   them, against the plan's 30 to 60 ps. Hold closes with 0.45% hold cells,
