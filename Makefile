@@ -203,6 +203,9 @@ test-checks:
 	@for case in tests/cases/clocks_late_insertion.tsv tests/cases/clocks_wide_skew.tsv; do \
 	    if $(PYTHON) checks/check_clock_tree.py $$case > /dev/null; then echo "check_clock_tree passed bad input $$case"; exit 1; fi; \
 	    echo "check_clock_tree refused $$case"; done
+	@if $(PYTHON) checks/check_output_path.py tests/cases/output_path_gate.v --ports res_hit > /dev/null; then \
+	    echo "check_output_path passed a gated output"; exit 1; fi
+	@echo "check_output_path refused tests/cases/output_path_gate.v"
 	@for case in tests/cases/clocks_port_off.tsv; do \
 	    if $(PYTHON) checks/check_port_clocks.py $$case > /dev/null; then echo "check_port_clocks passed bad input $$case"; exit 1; fi; \
 	    echo "check_port_clocks refused $$case"; done
@@ -213,6 +216,7 @@ clean:
 FORCE:
 
 include flow/tagus_prm.mk
+include eco.mk
 include ci.mk
 include checks/checks.mk
 include model/model.mk
