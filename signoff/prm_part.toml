@@ -16,6 +16,15 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# the partition alone at its own ports, with lookups and clears that carry cmd_sel high, which the
+# top's scheduler never issues (mutant 91: plane 7's targeted stuck at 1); the plane macro's model
+# comes from the [[macro]] entry above
+[[extra_bench]]
+top = "prm_part_tb"
+files = ["tests/part/prm_part_tb.sv"]
+plusargs = ["+test=select", "+test=basic", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prm_part.func.sdc"]
