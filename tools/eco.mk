@@ -18,15 +18,20 @@ define pnr_run_in
 endef
 
 # Prove a netlist against RTL from other sources: $(1) design, $(2) netlist,
-# $(3) work folder, $(4) sources, $(5) include folder, $(6) synthesis stages.
-# The settings are those of eq_run.
+# $(3) work folder, $(4) sources, $(5) include folder, $(6) stages of the
+# synthesis that the netlist grew from, $(7) stages of the sources' own
+# synthesis. The settings are those of eq_run. With the stages of the
+# patched RTL alone, the ECO's routed top stayed INCONCLUSIVE after 1,800 s,
+# because its logic grew from the release 1.1 synthesis; with both it is
+# proved in about a minute.
 define eq_run_from
 	rm -rf $(3) && mkdir -p $(3)/in
 	$(SYNTH_REF_CMD) --top $(1) -I $(5) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS_$(1)),--lib $(lib)) \
 	    $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) --remove-port scan_out \
 	    --findings $(3)/in/ref.found -o $(3)/in/ref.v $(4) > $(3)/ref.log 2>&1
 	perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/\boutput (\[\d+:0\] )?scan_out;/wire $$1scan_out;/' $(2) > $(3)/in/net.v
-	cp -r $(6) $(3)/in/stages
+	cp -r $(6) $(3)/in/start_stages
+	cp -r $(7) $(3)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -37,7 +42,7 @@ define eq_run_from
 	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(or $(EQ_CLOCKS_$(1)),clk),'$(clock)'))]" \
 	    $(if $(word 2,$(EQ_CLOCKS_$(1))),"control_rule: off") "constants: {scan_en: 0}" \
 	    $(if $(EQ_RESETS_$(1)),"reset: {$(subst @,: ,$(subst $(space),$(comma) ,$(foreach reset,$(EQ_RESETS_$(1)),$(reset)@0)))}" "reset_cycles: 4") \
-	    "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: 1800" \
+	    "hints: ['in/start_stages', 'in/stages']" "threads: $(THREADS)" "budget_wall_s: 1800" \
 	    "report_json: 'report.json'" > $(3)/job.yaml
 	cd $(3) && $(EQ_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; exit $$status
