@@ -117,7 +117,8 @@ gds-eco: $(ECO_LAYOUT)/final.gds
 
 # Prove the changed layout's netlist against the patched RTL
 equiv-eco: $(ECO_LAYOUT)/final.odb $(ECO_BUILD)/synth/tagus_prm.v
-	$(call eq_run_from,tagus_prm,$(ECO_LAYOUT)/final.v,$(ECO_BUILD)/equiv_final,$(RTL_tagus_prm_eco),$(ECO_SOURCES)/rtl,$(ECO_BUILD)/synth/stages)
+	$(call eq_run_from,tagus_prm,$(ECO_LAYOUT)/final.v,$(ECO_BUILD)/equiv_final,$(RTL_tagus_prm_eco),$(ECO_SOURCES)/rtl,\
+	    $(TOP_BUILD)/synth/stages,$(ECO_BUILD)/synth/stages)
 
 .PHONY: check-output-path-eco
 
