@@ -6,12 +6,12 @@
 ECO := result_reset
 ECO_SOURCES := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb tests/xprop
+ECO_COPIED := rtl sim tb tests/xprop
 
 .PHONY: eco-sources
 
 # Copy the sources and apply every patch
-$(BUILD)/eco/stamps/sources.hash: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*) \
+$(BUILD)/eco/stamps/sources.hash: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard sim/*.sv) $(wildcard tb/*) \
     $(wildcard tests/xprop/*) FORCE
 	$(stamp_update)
 
@@ -135,3 +135,20 @@ $(ECO_BUILD)/pictures/result_reset_final.png: $(ECO_LAYOUT)/final.odb flow/resul
 	    openroad -exit -no_splash -threads $(THREADS) flow/result_reset/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1
 
 picture-eco: $(ECO_BUILD)/pictures/result_reset_final.png
+
+.PHONY: xprop-eco xprop-eco-case
+
+# Four-state reset simulation of the patched RTL, data outputs included
+XPROP_ECO_ARGS = --design designs/tagus_prm_result_reset.json --bench $(ECO_SOURCES)/tests/xprop/xprop_tb.sv
+
+xprop-eco: $(ECO_SOURCES)/.done
+	$(PYTHON) checks/xprop.py $(XPROP_ECO_ARGS) --work $(CHECKS_OUT)/xprop_eco $(XPROP_COMMON)
+
+# Refuse the release 1.1 result stage, whose data outputs have no reset
+xprop-eco-case: $(ECO_SOURCES)/.done
+	@mkdir -p $(CASES_OUT)
+	@if $(PYTHON) checks/xprop.py $(XPROP_ECO_ARGS) --work $(CASES_OUT)/xprop_eco_release_1_1 $(XPROP_COMMON) \
+	    --replace $(ECO_SOURCES)/rtl/prm_result_stage.sv=rtl/prm_result_stage.sv > $(CASES_OUT)/xprop_eco.log 2>&1; then \
+	    echo "xprop passed the release 1.1 result stage in the ECO"; exit 1; fi
+	@grep -m 2 "result data" $(CASES_OUT)/xprop_eco.log; tail -1 $(CASES_OUT)/xprop_eco.log
+	@echo "xprop refused the release 1.1 result stage in the ECO"

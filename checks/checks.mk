@@ -66,7 +66,7 @@ flat-timing-placed:
 # Each check must refuse its kept bad inputs
 CASES_OUT := $(CHECKS_OUT)/cases
 
-test-check-cases:
+test-check-cases: xprop-eco-case
 	@mkdir -p $(CASES_OUT)
 	$(PYTHON) tests/cases/scan_cut_si.py $(SCAN_NETLIST_prm_part) $(CASES_OUT)/scan_cut.v
 	@if $(PYTHON) checks/scan_shift.py $(CASES_OUT)/scan_cut.v --work $(CASES_OUT)/scan_cut $(SCAN_COMMON) \

@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--cell-model", nargs="*", default=[], help="models of cells that the RTL instantiates")
     parser.add_argument("--replace", action="append", default=[],
                         help="RTL=OTHER to simulate another copy of one source file")
+    parser.add_argument("--bench", default=str(BENCH), help="four-state bench (default tests/xprop/xprop_tb.sv)")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
@@ -56,7 +57,7 @@ def main():
         model = ROOT / "sim" / f"{macro}.sv"
         if model.is_file():
             models.append(model)
-    files = sources + models + [Path(path).resolve() for path in args.cell_model] + [BENCH]
+    files = sources + models + [Path(path).resolve() for path in args.cell_model] + [Path(args.bench).resolve()]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         fail(f"missing {', '.join(missing)}")
