@@ -2,8 +2,14 @@
 
 HANDOFF := $(BUILD)/handoff
 TOP_VIEW_DIR := $(BUILD)/tagus_prm/views
+ECO_VIEW_DIR := $(ECO_BUILD)/views
 
-.PHONY: signoff handoff views-tagus_prm equiv-final-prm_part equiv-final-tagus_prm
+# The signed-off top is release 1.2's, the result reset ECO on the release 1.1 layout
+SIGNED_TOP_BUILD := $(ECO_BUILD)
+SIGNED_TOP_CONFIG := signoff/tagus_prm_result_reset.toml
+SIGNED_TOP_NAME := tagus_prm_result_reset
+
+.PHONY: signoff handoff views-tagus_prm views-eco equiv-final-prm_part equiv-final-tagus_prm
 
 # Write the top's views, one corner a session
 $(TOP_VIEW_DIR)/.done: $(BUILD)/tagus_prm/layout/final.odb flow/write_views.tcl flow/corners.tcl
@@ -17,6 +23,18 @@ $(TOP_VIEW_DIR)/.done: $(BUILD)/tagus_prm/layout/final.odb flow/write_views.tcl 
 
 views-tagus_prm: $(TOP_VIEW_DIR)/.done
 
+# Write the changed top's views the same way
+$(ECO_VIEW_DIR)/.done: $(ECO_LAYOUT)/final.odb flow/write_views.tcl flow/corners.tcl
+	@mkdir -p $(ECO_VIEW_DIR)
+	@set -e; for corner in slow typical fast; do \
+	    echo "views: tagus_prm $(ECO) $$corner"; \
+	    VIEW_CORNER=$$corner $(call pnr_run_in,tagus_prm,flow/write_views.tcl,$(ECO_BUILD)); \
+	    mv $(ECO_BUILD)/logs/write_views.log $(ECO_BUILD)/logs/write_views.$$corner.log; \
+	done
+	@touch $@
+
+views-eco: $(ECO_VIEW_DIR)/.done
+
 # Collect GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
 # The SPEF, the LVS netlist and the stand-alone SDC come from plain openroad
 # sessions on each level's final DEF, the SDC from the committed constraints.
@@ -25,29 +43,29 @@ HANDOFF_MODES := func shift
 HANDOFF_OPENROAD = openroad -no_init -exit -no_splash -threads $(THREADS)
 
 define handoff_session
-	DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/$(1) HANDOFF_DIR=$(HANDOFF)/$(1) $(3) \
-	$(HANDOFF_OPENROAD) -log $(BUILD)/$(1)/logs/handoff_$(2).log flow/handoff_$(word 1,$(subst ., ,$(2))).tcl > /dev/null \
-	|| (tail -30 $(BUILD)/$(1)/logs/handoff_$(2).log; exit 1)
+	DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(4) HANDOFF_DIR=$(HANDOFF)/$(1) $(3) \
+	$(HANDOFF_OPENROAD) -log $(4)/logs/handoff_$(2).log flow/handoff_$(word 1,$(subst ., ,$(2))).tcl > /dev/null \
+	|| (tail -30 $(4)/logs/handoff_$(2).log; exit 1)
 endef
 
 define handoff_level
 	@echo "handoff: $(1)"
-	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/logs
-	@cp $(BUILD)/$(1)/layout/final.gds $(HANDOFF)/$(1)/$(1).gds
-	@cp $(BUILD)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).signal.v
-	@cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	$(call handoff_session,$(1),layout)
-	@grep "^handoff_layout:" $(BUILD)/$(1)/logs/handoff_layout.log
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) $(3)/logs
+	@cp $(3)/layout/final.gds $(HANDOFF)/$(1)/$(1).gds
+	@cp $(3)/layout/final.v $(HANDOFF)/$(1)/$(1).signal.v
+	@cp $(3)/views/$(1).lef $(foreach corner,slow typical fast,$(3)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	$(call handoff_session,$(1),layout,,$(3))
+	@grep "^handoff_layout:" $(3)/logs/handoff_layout.log
 	@set -e; for mode in $(HANDOFF_MODES); do \
-	    $(call handoff_session,$(1),sdc.$$mode,HANDOFF_MODE=$$mode); \
-	    grep "^handoff_sdc: wrote" $(BUILD)/$(1)/logs/handoff_sdc.$$mode.log; \
+	    $(call handoff_session,$(1),sdc.$$mode,HANDOFF_MODE=$$mode,$(3)); \
+	    grep "^handoff_sdc: wrote" $(3)/logs/handoff_sdc.$$mode.log; \
 	done
 	$(PYTHON) flow/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) $(2) --run $(HANDOFF_RUN)
 endef
 
-handoff: gds-prm_part views-prm_part gds-tagus_prm views-tagus_prm
-	$(call handoff_level,prm_part)
-	$(call handoff_level,tagus_prm,--part prm_part)
+handoff: gds-prm_part views-prm_part gds-eco views-eco
+	$(call handoff_level,prm_part,,$(BUILD)/prm_part)
+	$(call handoff_level,tagus_prm,--part prm_part,$(SIGNED_TOP_BUILD))
 	@ls -l $(HANDOFF)/prm_part $(HANDOFF)/tagus_prm
 
 # Prove each level's routed netlist against the RTL
@@ -61,19 +79,20 @@ equiv-final-tagus_prm: gds-tagus_prm
 # Every step runs even after a failure, so one run lists all that is open.
 SIGNOFF_STEPS := \
     "signoff run signoff/prm_part.toml" \
-    "signoff run signoff/tagus_prm.toml" \
+    "signoff run $(SIGNED_TOP_CONFIG)" \
     "$(MAKE) --no-print-directory handoff-timing" \
     "$(MAKE) --no-print-directory handoff-timing-case" \
     "$(MAKE) --no-print-directory equiv-final-prm_part" \
-    "$(MAKE) --no-print-directory equiv-final-tagus_prm" \
-    "$(MAKE) --no-print-directory CHECK_STAGE=final scan-tagus_prm" \
-    "$(MAKE) --no-print-directory xprop-tagus_prm" \
-    "$(MAKE) --no-print-directory flat-timing" \
+    "$(MAKE) --no-print-directory equiv-eco" \
+    "$(MAKE) --no-print-directory check-output-path-eco" \
+    "$(MAKE) --no-print-directory CHECK_STAGE=final SCAN_NETLIST_tagus_prm=$(ECO_LAYOUT)/final.v scan-tagus_prm" \
+    "$(MAKE) --no-print-directory xprop-eco" \
+    "$(MAKE) --no-print-directory FLAT_TOP_NETLIST=$(ECO_LAYOUT)/final.v FLAT_TOP_SPEF=$(ECO_BUILD)/parasitics/final.spef flat-timing" \
     "$(MAKE) --no-print-directory check-prm_part" \
     "$(PYTHON) checks/check_slvt.py $(BUILD)/prm_part/layout/final.def" \
     "$(PYTHON) checks/check_slvt.py $(BUILD)/prm_part/layout/final.v" \
-    "$(PYTHON) checks/check_slvt.py $(BUILD)/tagus_prm/layout/final.def" \
-    "$(PYTHON) checks/check_slvt.py $(BUILD)/tagus_prm/layout/final.v"
+    "$(PYTHON) checks/check_slvt.py $(ECO_LAYOUT)/final.def" \
+    "$(PYTHON) checks/check_slvt.py $(ECO_LAYOUT)/final.v"
 
 signoff: handoff
 	@failed=0; for step in $(SIGNOFF_STEPS); do \

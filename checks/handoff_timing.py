@@ -136,7 +136,9 @@ def main():
         gds = kit / level / f"{level}.gds"
         if not gds.is_file():
             fail(f"missing {gds}")
-        signed_gds = [value for key, value in inputs.items() if key.endswith(f"{level}/layout/final.gds")]
+        # A variant of the level, such as an ECO, builds in a folder named after it
+        pattern = re.compile(rf"(^|/){re.escape(level)}(_\w+)?/layout/final\.gds$")
+        signed_gds = [value for key, value in inputs.items() if pattern.search(key)]
         if len(signed_gds) != 1:
             fail(f"{report_path} names no single {level} GDS among its inputs")
         if sha256(gds) != signed_gds[0]:
