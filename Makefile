@@ -190,7 +190,7 @@ $(BUILD)/prm_part/equiv/passed: $(BUILD)/prm_part/stamps/equiv.hash
 equiv-prm_part: $(BUILD)/prm_part/equiv/passed
 
 # Check scripts must refuse their kept bad inputs
-test-checks:
+test-checks: $(BUILD)/platform/.done
 	@for case in tests/cases/slvt_*.v; do \
 	    if $(PYTHON) checks/check_slvt.py $$case > /dev/null; then echo "check_slvt passed bad input $$case"; exit 1; fi; \
 	    echo "check_slvt refused $$case"; done

@@ -1,8 +1,18 @@
 # Continuous integration
 
 CI_OUT := $(BUILD)/ci
+CI_LOGS := $(CI_OUT)/logs
+CI_START := $(shell date +%s)
 
-.PHONY: ci test-unit test-bench function-prm_part function-tagus_prm early-prm_part early-tagus_prm
+# The partition is laid out through global placement and the scan stitch,
+# which orders the chains by that placement
+CI_PLACED := $(BUILD)/prm_part/layout/scan_stitch
+CI_ESTIMATE := $(CI_OUT)/prm_part
+CI_VIEWS := $(CI_ESTIMATE)/views
+
+.PHONY: ci ci-steps test-unit test-bench function-tagus_prm function-prm_part function-eco \
+    stitch-prm_part check-stitch-prm_part equiv-stitch-prm_part early-prm_part \
+    views-estimate-prm_part early-tagus_prm early-eco
 
 # Run the unit benches
 test-unit:
@@ -10,27 +20,131 @@ test-unit:
 	bash tests/unit/run_regfile.sh
 	bash tests/unit/run_top.sh
 
-# Run the bench with its assertions, which sign-off's bench runs leave out
+# Run the bench with its assertions in the four-state simulator
+# Sign-off's bench runs leave the assertions out, and they run here instead.
+# The simulator builds the bench in seconds, where the default Verilator build
+# of tb/run.sh takes about ten minutes a configuration.
 test-bench:
-	BENCH_BUILD=$(BUILD)/bench bash tb/run.sh
+	BENCH_BUILD=$(BUILD)/bench BENCH_SIMULATOR='$(SIM_RTL_CMD)' bash tb/run.sh
 
-# Hold the RTL and bench to sign-off's function checks, line and branch coverage included
+# Hold the RTL and benches to sign-off's function checks
 function-tagus_prm:
 	signoff run signoff/tagus_prm.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tagus_prm.function
 
 function-prm_part:
-	signoff run signoff/prm_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/prm_part.function
+	signoff run signoff/prm_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/prm_part.function
 
-# Judge constraints and taps before routing
-early-prm_part: place-prm_part
-	signoff run signoff/prm_part.toml --early $(BUILD)/prm_part/layout/place_detail.def --out $(CI_OUT)/prm_part.early
+function-eco: eco-sources
+	signoff run signoff/tagus_prm_result_reset.toml --only lock,design,bench --out $(CI_OUT)/tagus_prm_result_reset.function
 
-early-tagus_prm: synth-tagus_prm
-	signoff run signoff/tagus_prm.toml --early $(BUILD)/tagus_prm/synth/tagus_prm.v --out $(CI_OUT)/tagus_prm.early
+# Lay out the partition through the scan stitch
+stitch-prm_part: $(CI_PLACED).odb
 
-ci: test-unit test-bench test-checks model-test function-tagus_prm function-prm_part \
-    place-prm_part check-prm_part equiv-prm_part early-prm_part early-tagus_prm
-	@echo "ci: every step passed"
+# Hold the stitched partition to the floorplan and scan targets
+check-stitch-prm_part: $(CI_PLACED).odb
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_floorplan.py \
+	    --floorplan $(BUILD)/prm_part/layout/floorplan.def $(CI_PLACED).def
+
+# Prove the stitched netlist equal to the RTL
+$(CI_OUT)/prm_part.equiv/passed: $(CI_PLACED).odb $(RTL_prm_part) tools/tools.mk
+	@echo "equivalence: prm_part, stitched"
+	$(call eq_run,prm_part,$(CI_PLACED).v,$(CI_OUT)/prm_part.equiv)
+	@touch $@
+
+equiv-stitch-prm_part: $(CI_OUT)/prm_part.equiv/passed
+
+# Judge the partition's constraints and taps before routing
+early-prm_part: $(CI_PLACED).odb
+	signoff run signoff/prm_part.toml --early $(CI_PLACED).def --out $(CI_OUT)/prm_part.early
+
+# Estimate the partition's views from the stitched placement
+# The early checks judge constraints, not slack, so the routed partition is
+# not needed. Its views have the same pins and arcs as these.
+$(CI_VIEWS)/.done: $(CI_PLACED).odb flow/write_views.tcl flow/corners.tcl
+	@mkdir -p $(CI_ESTIMATE)/layout $(CI_ESTIMATE)/logs
+	@ln -sf $(abspath $(CI_PLACED).odb) $(CI_ESTIMATE)/layout/final.odb
+	@set -e; for corner in slow typical fast; do \
+	    echo "views: prm_part $$corner, estimated from the stitched placement"; \
+	    VIEW_CORNER=$$corner $(call pnr_run_in,prm_part,flow/write_views.tcl,$(CI_ESTIMATE)); \
+	    mv $(CI_ESTIMATE)/logs/write_views.log $(CI_ESTIMATE)/logs/write_views.$$corner.log; \
+	done
+	@touch $@
+
+# Copy the estimate to where the configurations read the views
+# A build that holds the routed partition's views keeps them. Without their
+# .done the flow still rewrites the views before it uses them.
+views-estimate-prm_part: $(CI_VIEWS)/.done
+	@if [ -e $(PART_VIEW_DIR)/.done ]; then \
+	    echo "views: the routed partition's views stay in $(PART_VIEWS)"; \
+	else \
+	    mkdir -p $(PART_VIEWS); \
+	    cp $(CI_VIEWS)/prm_part.lef $(foreach corner,slow typical fast,$(CI_VIEWS)/prm_part_$(corner).lib) $(PART_VIEWS)/; \
+	    echo "views: estimate copied to $(PART_VIEWS)"; \
+	fi
+
+# Judge the constraints of the top and of the ECO on their synthesized netlists
+# Synthesis runs with the partition's views as they stand, so the routing
+# and view stages behind them are not run.
+early-tagus_prm: views-estimate-prm_part
+	$(MAKE) --no-print-directory -o $(PART_VIEW_DIR)/.done synth-tagus_prm
+	signoff run signoff/tagus_prm.toml --early $(TOP_BUILD)/synth/tagus_prm.v --out $(CI_OUT)/tagus_prm.early
+
+early-eco: views-estimate-prm_part
+	$(MAKE) --no-print-directory -o $(PART_VIEW_DIR)/.done synth-eco
+	signoff run signoff/tagus_prm_result_reset.toml --early $(ECO_BUILD)/synth/tagus_prm.v \
+	    --out $(CI_OUT)/tagus_prm_result_reset.early
+
+# Run each step with its output in a log of its own, and time it
+# The steps run in two lanes, one led by the top's mutant check and the other
+# by the partition's layout.
+CI_JOBS := 2
+CI_LANE_TOP := function-tagus_prm test-unit test-bench model-test
+CI_LANE_PART := stitch-prm_part test-checks check-stitch-prm_part equiv-stitch-prm_part early-prm_part \
+    views-estimate-prm_part early-tagus_prm early-eco function-eco function-prm_part
+CI_STEPS := $(addprefix ci-,$(CI_LANE_TOP) $(CI_LANE_PART))
+
+.PHONY: $(CI_STEPS)
+
+$(CI_STEPS): ci-%:
+	@mkdir -p $(CI_LOGS)
+	@echo "ci step: $* started"
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory $* > $(CI_LOGS)/$*.log 2>&1 || status=$$?; \
+	cat $(CI_LOGS)/$*.log; \
+	line="ci step: $* $$(( $$(date +%s) - start )) s$$(test $$status -eq 0 || echo ', failed')"; \
+	echo "$$line"; echo "$$line" >> $(CI_LOGS)/steps.log; \
+	exit $$status
+
+# Order each lane
+# The partition's lane also keeps apart the makes that rewrite the same
+# stamps, because two at once can each take the other's half-written hash.
+# The checks' bad inputs read the platform copy's LEF, so they follow the layout.
+ci-test-unit: | ci-function-tagus_prm
+ci-test-bench: | ci-test-unit
+ci-model-test: | ci-test-bench
+
+ci-test-checks: | ci-stitch-prm_part
+ci-check-stitch-prm_part: | ci-test-checks
+ci-equiv-stitch-prm_part: | ci-check-stitch-prm_part
+ci-early-prm_part: | ci-equiv-stitch-prm_part
+ci-views-estimate-prm_part: | ci-early-prm_part
+ci-early-tagus_prm: | ci-views-estimate-prm_part
+ci-early-eco: | ci-early-tagus_prm
+ci-function-eco: | ci-early-eco
+ci-function-prm_part: | ci-function-eco
+
+ci-steps: $(CI_STEPS)
+
+ci:
+	@rm -rf $(CI_LOGS)
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --keep-going ci-steps; status=$$?; \
+	echo "ci: step times"; cat $(CI_LOGS)/steps.log 2> /dev/null; \
+	for step in $(CI_STEPS:ci-%=%); do \
+	    grep -qs "^ci step: $$step " $(CI_LOGS)/steps.log || echo "ci step: $$step not run"; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - $(CI_START) )) s in all"; \
+	if [ $$status -eq 0 ]; then echo "ci: every step passed"; else echo "ci: a step failed"; fi; \
+	exit $$status
 
 # Install the model checker, which only make model needs
 .PHONY: setup-model
