@@ -7,7 +7,9 @@ reported faults that they could show. The first review (R1 to R6) came before
 any design work, the second (S1 to S4) after the interface was written. A
 third review (T1 to T8) took the release 1.1 floorplan of the top, with only
 the statement of work, the plan and the interface, after the first trial
-layouts; P1 is the fault that those trials found first. Each row gives the
+layouts; P1 is the fault that those trials found first. A fourth review (E1
+to E8) took the release 1.2 result reset ECO, with the statement of work, the
+plan and the interface only, before the ECO's sign-off. Each row gives the
 failing case, its severity, what was changed, and the test or run that
 covers it. A row whose test or run has not been made yet says so.
 
@@ -220,4 +222,71 @@ covers it. A row whose test or run has not been made yet says so.
      - low
      - Corrected in the plan.
      - Plan, section "Top".
-
+   * - E1
+     - The patch changed only the RTL. A bench that ignores the data outputs
+       while ``res_valid`` is low lets a lost reset on the port register
+       survive, and one that checks the release 1.1 rule fails the change.
+     - medium
+     - The bench and the four-state simulation are patched in the ECO too
+       (see *Tagus-PRM verification*, section "Release 1.2"), and a planted
+       fault puts the release 1.1 result stage back into the patched copy.
+     - ECO bench runs ``core_reset`` and ``ctl_reset``, the four-state reset
+       simulation and the sign-off faults check of the ECO configuration.
+   * - E2
+     - Sites freed by the fill can lie under other nets' M1 and M2 wires, so
+       the router must move neighbouring nets, and "route only the touched
+       nets" and the count of 320 no longer hold.
+     - medium
+     - The plan says that neighbouring nets may be moved and counted; the
+       ceiling of 640 leaves room for them. DRC and LVS of the ECO's GDS are
+       part of its sign-off.
+     - Sign-off frozen, routing, drc and lvs checks of the ECO (run
+       ``signoff-5``).
+   * - E3
+     - Halving the longer side of the box at its middle does not give 8
+       groups of 19 or 20, and one leaf buffer would start over a
+       descriptor macro.
+     - low
+     - The plan describes the cut that the stage makes, at the median
+       register, and each leaf starts at its registers' centroid.
+     - Stage log of run ``result_reset-1`` (8 groups, 19 to 21 pins a leaf
+       net).
+   * - E4
+     - The netlist check as worded would pass a port register clocked under
+       a slot's clock gate, which a shut gate keeps from sampling the reset,
+       and does not check the pin's polarity.
+     - low
+     - The ECO stage traces every port register's clock to the ``clk`` port
+       through buffers and inverters only, and requires an even number of
+       inversions from the stored value to the pin.
+     - Stage log of run ``result_reset-1``.
+   * - E5
+     - "A result, once offered, holds all its outputs until it is taken" is
+       untrue once a core reset clears the data, and the outputs between the
+       edge that forces ``res_valid`` low and the one that clears the data
+       were not stated.
+     - low
+     - The interface says "until it is taken or a core reset discards it"
+       and states what the data outputs show between the two edges.
+     - ECO bench run ``core_reset``.
+   * - E6
+     - The plan's "every other flop has a synchronous reset" was untrue for
+       the release 1.1 port register and for data registers.
+     - low
+     - Corrected in the plan, section "Clocks and resets".
+     - Plan.
+   * - E7
+     - "Every result output comes straight from a flop" is untrue for
+       ``res_valid``, which the synchronized reset gates.
+     - low
+     - The interface says so for ``res_valid`` and keeps the sentence for
+       the data outputs, which a project check shows on the routed netlist.
+     - ``make check-output-path-eco`` (run ``signoff-5``).
+   * - E8
+     - The finishing stage writes no new Liberty view, so a hand-off with the
+       release 1.1 views overstates the ``res_ready`` setup margin.
+     - low
+     - The ECO's views are written from its final database, one corner a
+       session, and the hand-off kit is built from them.
+     - ``make handoff`` and the kit's timing check against the ECO's
+       sign-off (run ``signoff-5``).

@@ -213,11 +213,26 @@ Result interface
      - out
      - The consumed receive's descriptor; 0 on a miss.
 
-Every result output comes straight from a flop. ``res_valid`` is also forced
-low by the synchronized core reset, as the ready outputs are, so no result is
-taken during a reset. A result, once offered, holds all its outputs until it
-is taken. ``res_ready`` low stops only header
+Every result data output comes straight from a flop. ``res_valid`` comes from
+a flop too, and is also forced low by the synchronized core reset, as the
+ready outputs are, so no result is taken during a reset. A result, once
+offered, holds all its outputs until it is taken or a core reset discards
+it. ``res_ready`` low stops only header
 acceptance (through the credits), never posts.
+
+From release 1.2 the port register that holds ``res_hit``, ``res_index``,
+``res_msg_id`` and ``res_desc`` is reset synchronously by the core reset.
+These four outputs read 0 from the first ``clk`` edge that samples the
+synchronized core reset asserted, which is the third ``clk`` edge after
+``rst_n`` falls and one edge after ``res_valid`` is forced low. Between these
+two edges they still show the discarded result (or, if a result was taken at
+the second edge, the next one from the queue) while ``res_valid`` is low. They stay 0
+for the rest of the reset, in the first cycle after it ends and in every cycle
+until the first result is loaded into the port register. This holds at
+power-up and after every core reset, including one in mid-traffic with a
+result held at the port and more queued behind it. A control reset alone
+leaves them unchanged. In release 1.1 they were unknown from power-up until
+the first result, and kept the last result across a core reset.
 
 Throughput and latency
 ----------------------
@@ -433,7 +448,9 @@ combinational path crosses its boundary.
    * - ``cmd_sel``
      - in
      - The post or consume targets this block. Lookups and clears go to every
-       block.
+       block and do the same with ``cmd_sel`` high or low: a lookup changes
+       no entry, and a clear zeroes its plane word in all ten planes and
+       clears every valid flag.
    * - ``cmd_key[59:0]``
      - in
      - Key of a lookup, post or consume.
@@ -448,7 +465,9 @@ combinational path crosses its boundary.
      - A lookup has won this entry of this block.
    * - ``cand_valid``
      - out
-     - The candidate outputs hold a lookup's result.
+     - The candidate outputs hold a lookup's result. While it is low,
+       ``cand_hit`` and the candidate outputs are 0, and a candidate whose
+       ``cand_hit`` bit is clear reads 0.
    * - ``cand_hit[2:0]``
      - out
      - Bit k: candidate k exists.

@@ -234,8 +234,10 @@ must be balanced so that the control flops arrive within 50 ps of the core
 flops that they exchange data with.
 
 Each reset input is synchronized by two flops of its own clock, for assertion
-and release. Every other flop has a synchronous reset, so the scan netlist
-needs no scan flop with an asynchronous reset. The synchronizer flops are left
+and release. Every other flop has a synchronous reset or none (data
+registers such as the queue slots, and the result port register up to
+release 1.1), so the scan netlist needs no scan flop with an asynchronous
+reset. The synchronizer flops are left
 out of the scan chains.
 
 Insertion delay is capped at 595 ps for the core clock and 714 ps for the
@@ -557,3 +559,138 @@ messages (posts, headers, results), and one of the pipeline above cycle by
 cycle, with two blocks of three entries. Three entries are the fewest at which
 three lookups in flight can match one block, which the registered claim
 needs. The models' own page lists what they check and leave out.
+
+Release 1.2: result reset ECO
+-----------------------------
+
+The result data outputs ``res_hit``, ``res_index``, ``res_msg_id`` and
+``res_desc`` come from the result stage's port register, which release 1.1
+left without a reset. From release 1.2 the port register is cleared by the
+synchronized core reset, so these outputs read 0 from power-up reset until the
+first result. The change is made as an ECO on the routed release 1.1 top. The
+release 1.1 RTL, bench and layout scripts stay as they are, so that make still
+rebuilds that database, and the ECO is a patch to a copy of the sources and a
+few layout stages of its own on top of it. The partition does not change.
+
+RTL change
+~~~~~~~~~~
+
+The patch adds one branch to the port register's process: while the
+synchronized core reset is asserted, the register loads 0 in place of the
+queue head or the incoming result. Because the reset is synchronous, the
+register is cleared at the first ``clk`` edge that samples the synchronized
+reset low, which is the edge after the one at which ``res_valid`` is forced
+low. Nothing else in the RTL changes.
+
+Cells in the routed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port register is 155 scan flops (``SDFHx1`` to ``SDFHx3``), one for each
+output bit: 1 for ``res_hit``, 10, 16 and 128. Synthesis keeps each register
+in its written polarity, so a flop holds the output's value, and its inverting
+output reaches the pin through one inverter and the port buffer. The load
+enable is a multiplexer in front of the functional data input, and each flop is
+clocked through buffers and inverters alone from the ``clk`` port, because
+synthesis was run with clock gating off and the RTL instantiates no gate for
+this register. No clock gate enable therefore needs the reset. The ECO stage
+checks three facts on the netlist and stops if one is untrue: each output bit
+comes from a scan flop through buffers and inverters only, with an odd number
+of inversions after the flop's inverting output, so that the pin shows the
+stored value; each of these flops' clock pins traces back through buffers and
+inverters to the ``clk`` port with no gate on the way; and the synchronizer's
+polarity is known (below).
+
+The change needs one AND gate ahead of each flop's functional data input,
+with the synchronized active-low reset as its second input. The flop's scan
+multiplexer lies behind this gate, so scan shift is unchanged, and in capture
+the flop takes the same next state as in functional mode. The gate is
+``AND2x2_ASAP7_75t_L``, because it lies on the ``res_ready`` path into the
+port register, which is the top's slowest setup path. The LVT gate is about
+8 ps faster than the RVT one at SS.
+
+Reset branch
+~~~~~~~~~~~~
+
+The core reset synchronizer at the west mouth of the centre channel drives a
+buffer tree along the channel, which reaches the east strip. The ECO stage
+walks this tree from the synchronizer's output through buffers and
+inverters, works out each net's polarity from the inversions between the
+``rst_n`` port and that net, and taps the active-low net whose driver is
+nearest the centre of the 155 registers. The registers lie in the east strip
+and the channel's east end, in a box of about 90 x 71 um. They are split into
+groups by cutting each group at its median register along the longer side of
+its box, until a group holds at most 20 registers. This gives 8 groups, 3 of
+20 and 5 of 19. Each group has one ``BUFx4`` leaf buffer that starts at the
+centroid of its registers, with about 30 um of wire to its gates, and the 8
+leaf buffers hang on one ``BUFx6f`` trunk buffer on the tap.
+
+The change therefore adds 164 cells (155 gates, 8 leaf buffers and a trunk
+buffer), 14.5 um2 in all. It reroutes 320 nets: each register's old data net
+(its flop pin moves to the gate), the 155 new gate outputs, the 8 leaf nets,
+the trunk net and the tap. The ECO's goals bound ``cells_added`` by 328 and
+``nets_rerouted`` by 640, twice these figures. The free sites that the fill
+leaves can lie under other nets' wires, so the detailed router may also move
+some neighbouring nets to clear the new cells' pins. These count as rerouted
+too, and the ceiling leaves room for them.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 top is filled, so the ECO takes out the fill and decap cells
+first, and puts them back after routing with the frozen flow's fill stage.
+Each new cell starts at its register or at its group's centre, and is
+legalized into the free sites with every start cell locked, so no placed cell
+moves. The router's incremental mode follows the edits, the wires of the
+touched nets are destroyed, and the global router and then the detailed router
+route only those nets. The frozen flow's finishing stage then writes the
+database, netlist, parasitics and reports, and the GDS merge the GDS, as for
+release 1.1.
+
+Timing
+~~~~~~
+
+The reset path runs from the second synchronizer flop through the tree, the
+trunk and a leaf buffer to a gate, and has a whole ``clk`` cycle. In the
+flow's own timing on the routed ECO (run ``result_reset-1``) it has +419 ps
+of setup slack at SS and +253 ps of hold slack at FF, so neither needs
+repair. The gate adds its delay to the ``res_ready`` path into the port
+register, and the flow's worst setup slack at SS falls from +67.6 to +50.7 ps.
+Hold at FF stays at +5.9 ps, on a path the change does not touch. No timing
+repair is run, because any resized or added buffer outside the change would
+break the frozen placement.
+
+The ECO's sign-off configuration includes the top's locked limits and has a
+``[frozen]`` table whose start is the routed and filled release 1.1 database.
+It keeps the ports, pin shapes, pin order, outline, placement and clock tree.
+Fill and decap cells are left out of the comparison, because they are taken
+out and put back. Its synthesized netlist is the patched RTL's, so that
+equivalence compares the routed ECO with the change itself.
+
+Equivalence
+~~~~~~~~~~~
+
+The result queue has 15 slots behind a 4-bit read pointer, so the RTL reads
+an x at slot 15, which the pointer never reaches. Each synthesis gives that
+x a value of its own, chosen for the best logic around it. A proof against
+the RTL lets any value pass there, but a register-by-register comparison of
+two netlists also tries unreachable states, so it sees the two choices
+differ. The ECO keeps release 1.1's choice in the port register's data
+logic, while the resynthesized change makes another one. The sign-off
+command's equivalence of the routed ECO with the resynthesized change
+therefore finds the 155 port registers' next states different, in run
+``signoff-5``, while its proof against the patched RTL passes. Two
+attempts did not remove the difference. The change was resynthesized under
+each fixed rule for undefined values that synthesis offers, and each differs
+in the same 155 registers. The unchanged release 1.1 RTL resynthesized under
+one of them differs from the release 1.1 layout in the same way, which shows
+that the x, not the change, is the cause. The remaining cure in the layout
+is to copy the resynthesized fan-in cones of the 155 registers into the
+database: 1,719 cells of the resynthesized netlist, the result queue's read
+multiplexer among them, in place of the cells they replace. That was not
+tried, because it is ten times the change and removes start cells, which the
+frozen placement forbids. The cure in
+the RTL (16 slots, or a default at slot 15) needs an RTL change of its own.
+The item stays open in the pending list. The project's own proof of the
+routed ECO against the patched RTL, with the x as a don't-care, is
+``EQUIVALENT``.
+
