@@ -7,12 +7,16 @@ inside it. You place it as a macro, connect its supply straps on M9, and
 balance your clock trees against its insertion delay. The behaviour at its
 ports is given in *Tagus-PRM interface*.
 
-This page describes release 1.1 (commit 954f4aa). The top's figures were measured on its
-layout signed off in run ``signoff-4``; the partition's layout has not
-changed since run ``signoff-2``, and its figures come from there. Each table
-says what it was read from. Where a figure was not measured, the page says
-so. Release 1.0 (commit 7e587e4) had a wider top of 389.232 x 497.340 um
-with the same ports and partition.
+This page describes release 1.2, the result reset ECO on release 1.1's
+layout. The top's figures were measured on its layout signed off in run
+``signoff-5``; the partition's layout has not changed since run
+``signoff-2``, and its figures come from there. Each table says what it was
+read from. Where a figure was not measured, the page says so. Release 1.2
+differs from release 1.1 (commit 954f4aa) only in the result data outputs'
+reset and in the 164 cells and 353 rerouted nets that make it. Its die,
+pins, placement of every release 1.1 cell, clock tree and scan chains are
+those of release 1.1. Release 1.0 (commit 7e587e4) had a wider top of
+389.232 x 497.340 um with the same ports and partition.
 
 Hand-off kit
 ------------
@@ -31,9 +35,12 @@ manifest lists each file of the kit.
    * - LEF
      - Abstract for placement and routing.
    * - Liberty, slow, typical and fast
-     - Timing model of the block for chip-level timing.
+     - Timing model of the block for chip-level timing. From release 1.2 it
+       is written from the ECO's layout, so the ``res_ready`` setup arc
+       includes the new reset gate.
    * - Routed netlist
-     - Timing and gate-level simulation.
+     - Timing and gate-level simulation. From release 1.2 it holds the 155
+       ``result_reset_gate_*`` gates and the ``result_reset_*`` buffers.
    * - LVS netlist
      - The routed netlist with physical cells and supply connections.
    * - SPEF
@@ -48,7 +55,7 @@ manifest lists each file of the kit.
 
 The block uses RVT and LVT cells only. The project's SLVT check passed on
 the final DEF and netlist of both levels (runs ``signoff-2`` and
-``signoff-4``).
+``signoff-5``).
 
 Outline
 -------
@@ -58,7 +65,7 @@ die area, the LEF abstract (``FOREIGN`` at 0 0, no origin offset) and the GDS
 boundary (layer 235/0) all start at (0, 0). The GDS database unit is
 0.25 nm.
 
-.. list-table:: Outline and placement (DEF, LEF and GDS of runs ``signoff-4`` and ``signoff-2``)
+.. list-table:: Outline and placement (DEF, LEF and GDS of runs ``signoff-5`` and ``signoff-2``)
    :header-rows: 1
 
    * - Level
@@ -95,7 +102,7 @@ release 1.0, but the pin placer chose new positions within it, and the
 AXI4-Lite and scan pins moved west with the narrower west strip. Take the
 positions from the release's LEF, not from release 1.0's.
 
-.. list-table:: Pins of ``tagus_prm`` (DEF ``PINS`` section, run ``signoff-4``)
+.. list-table:: Pins of ``tagus_prm`` (DEF ``PINS`` section, run ``signoff-5``)
    :header-rows: 1
 
    * - Interface
@@ -206,13 +213,13 @@ Clocks
 
 The table gives the clock arrival at every sink, from the block's clock pin,
 measured flat across both levels by the project's flat timing check
-(``make flat-timing``) on the layouts of run ``signoff-4``. Ranges are the
+(``make flat-timing``) on the layouts of run ``signoff-5``. Ranges are the
 latest arrivals, with the constraints' 5% late derate. The port register rows
 give the mean of early and late arrival at the registers that meet the ports,
 which is the point from which the port budgets below are counted. Balance
 your neighbours' trees against those rows.
 
-.. list-table:: Clock insertion delay (flat timing, run ``signoff-4``)
+.. list-table:: Clock insertion delay (flat timing, run ``signoff-5``)
    :header-rows: 1
 
    * - Clock
@@ -273,10 +280,10 @@ times the paths between the two clocks as synchronous, with both clocks
 starting at 0 and no offset between their pins. Any skew between the
 ``clk`` and ``ctl_clk`` pins therefore comes out of the hold slack between
 the two clocks. The flat timing check (``make flat-timing``) reports the
-worst path between the two clocks. On the layouts of run ``signoff-4`` it
+worst path between the two clocks. On the layouts of run ``signoff-5`` it
 gave these margins, in function mode:
 
-.. list-table:: Hold slack between the clocks (flat timing, run ``signoff-4``)
+.. list-table:: Hold slack between the clocks (flat timing, run ``signoff-5``)
    :header-rows: 1
 
    * - Paths
@@ -290,8 +297,8 @@ gave these margins, in function mode:
    * - ``ctl_clk`` flops to ``clk`` flops and ports (register file to
        ``scan_out[8]``)
      - ``ctl_clk`` earlier than ``clk``
-     - 142.8 ps
-     - 38.2 ps
+     - 142.2 ps
+     - 38.1 ps
 
 Keep the skew between the two pins well under these margins. In shift mode
 both clocks run at the same 10 ns period with aligned rising edges.
@@ -305,7 +312,7 @@ side must fit in it. Every minimum delay is 0 ps, so your inputs must not
 change before the clock reaches the block's port registers, and the block's
 outputs may change as soon as it does.
 
-.. list-table:: Port budgets (block constraints and sign-off limits, run ``signoff-4``)
+.. list-table:: Port budgets (block constraints and sign-off limits, run ``signoff-5``)
    :header-rows: 1
 
    * - Ports
@@ -345,9 +352,11 @@ outputs may change as soon as it does.
 
 Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
 with a 4 fF load, in both modes. The ready and result outputs come straight
-from flops. With these budgets the worst flat setup slack is +64.5 ps at SS,
-on ``res_ready`` into a result queue slot's clock gate, and the worst hold
-slack is +5.6 ps at FF, on ``axi_rready`` into the register file.
+from flops. With these budgets the worst flat setup slack is +46.9 ps at SS,
+on ``res_ready`` through a new reset gate into the result port register
+(+64.5 ps in release 1.1, into a result queue slot's clock gate), and the
+worst hold slack is +5.6 ps at FF, on ``axi_rready`` into the register
+file.
 
 Resets and flush
 ----------------
@@ -367,7 +376,7 @@ reset are given in *Tagus-PRM interface*, sections "Clocks and resets" and
   complete.
 - After a core reset, ``hdr_ready`` and ``post_ready`` rise only when the
   plane clear ends, 64 ``clk`` cycles after the synchronized release in run
-  ``signoff-4``'s bench. Wait for the ready outputs rather than counting
+  ``signoff-5``'s bench. Wait for the ready outputs rather than counting
   cycles.
 - A control reset drops any AXI transaction in progress without a response,
   so your AXI master must be reset by the same ``ctl_rst_n``. A flush request
@@ -378,17 +387,20 @@ reset are given in *Tagus-PRM interface*, sections "Clocks and resets" and
   results keep flowing, and ``res_ready`` may stall them without stalling the
   flush. The write response to CONTROL comes only after both ready outputs
   have fallen.
-- ``res_hit``, ``res_index``, ``res_msg_id`` and ``res_desc`` come from
-  flops without a reset. In a four-state simulation of your chip they are x
-  from power-up until the first result, while ``res_valid`` is low, and after
-  a core reset they keep the last result. Sample them only with
-  ``res_valid`` high.
+- ``res_hit``, ``res_index``, ``res_msg_id`` and ``res_desc`` read 0 from
+  the third ``clk`` edge after ``rst_n`` falls until the first result, at
+  power-up and after every core reset, so a four-state simulation of your
+  chip carries no x from them into the completion engine. For one cycle
+  before they clear, while ``res_valid`` is already low, they still show the
+  discarded result. A control reset alone leaves them unchanged. This is
+  release 1.2's change; release 1.1 left them x until the first result and
+  kept the last result across a core reset.
 - The first access after either reset, in the first cycle in which its ready
   output is high again, is accepted like any other, so your side needs no
   extra wait.
 
 The bench's ``core_reset``, ``ctl_reset`` and ``flush`` tests passed on the
-RTL and on the final netlist in run ``signoff-4``.
+RTL and on the final netlist in run ``signoff-5``.
 
 Scan
 ----
@@ -402,7 +414,7 @@ balanced (see "Clocks"). In release 1.0 only chain 9 did; release 1.1 keeps
 the flops of one clock net together along each chain, and the register
 file now straddles the two western slices.
 
-.. list-table:: Scan chains (project's scan check on the routed netlists of runs ``signoff-2`` and ``signoff-4``)
+.. list-table:: Scan chains (project's scan check on the routed netlists of runs ``signoff-2`` and ``signoff-5``)
    :header-rows: 1
 
    * - Chains
@@ -446,7 +458,7 @@ sign-off report gives no current figure. They are averages over the workload.
 The IR drop is the sign-off's static drop, with the supplies taken as ideal
 at each level's own pins.
 
-.. list-table:: Power and static IR drop (sign-off reports, runs ``signoff-2`` and ``signoff-4``)
+.. list-table:: Power and static IR drop (sign-off reports, runs ``signoff-2`` and ``signoff-5``)
    :header-rows: 1
 
    * - Level
@@ -503,7 +515,7 @@ from a simulation without cell delays.
 Not checked
 -----------
 
-These were not checked in runs ``signoff-2`` and ``signoff-4``:
+These were not checked in runs ``signoff-2`` and ``signoff-5``:
 
 - LVS of the block merged with the chip. Within the block, the kit has no LVS
   deck, so the sign-off traced the GDS's metal and vias to the cells' pins and

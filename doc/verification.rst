@@ -65,6 +65,11 @@ simulator named in ``tools/``, set ``BENCH_SIMULATOR`` to the command of
 
    BENCH_SIMULATOR="$(make -s -f tools/tools.mk --eval 'simulator-command: ; @echo $(SIM_RTL_CMD)' simulator-command)" tb/run.sh
 
+CI runs ``tb/run.sh`` that way (``make test-bench``), because the
+simulator builds the bench in seconds where the Verilator build takes about
+ten minutes. The two simulators end some runs on different cycles (68,957
+against 68,179 in one run), and every run passes in both.
+
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. Runs of ``tb/run.sh``
 print before it a line ``CHECKS`` that counts what the assertions below have
 judged.
@@ -145,6 +150,39 @@ are not x of the proof. The result port registers have no reset, so
 until the first result, while ``res_valid`` is low. The bench and the
 four-state reset check read them only while ``res_valid`` is high.
 
+Release 1.2
+-----------
+
+The result reset ECO keeps ``rtl/`` and ``tb/`` as they are in release 1.1.
+Its bench and test changes are patches in ``eco/``, which ``make
+eco-sources`` applies to a copy of the sources in ``build/eco/src``, and the
+ECO's sign-off configuration runs that copy.
+
+The patched bench checks the result data outputs in every cycle. From the
+first edge that samples the synchronized core reset low until the first
+result is offered, all 155 bits must read 0, in the reset, in the first cycle
+after it and after it. The check counts the core resets whose first cycle
+after release it saw, the power-up reset included, and fails if one was
+missed. Within eight edges of a control reset the outputs may change only
+with a new result. The ``core_reset`` run now holds a hit at the port with
+``res_ready`` low until every result credit is used, so that the reset meets
+a held result with at least two more queued behind it, and fails if it does
+not. The ``ctl_reset`` run notes the outputs and pulses the control reset
+alone, once with a result held and once with none, and requires every
+result output, ``res_valid`` included, to keep its value. The bench keeps its
+twelve runs.
+
+On the release 1.1 result stage the patched bench fails ``core_reset`` and
+``ctl_reset`` at the power-up reset, whose outputs do not read 0, and the ECO's
+configuration lists that case as a ``[[fault]]``, which its sign-off runs.
+The four-state reset simulation of the ECO also requires the four data
+outputs known after reset (``make xprop-eco``), and the scan shift check
+runs on the ECO's routed netlist.
+
+The ECO's mutant draw (run ``signoff-5``) catches 29 of 30 and 19 of 20 in
+control logic, with the same two survivors as the release 1.1 top (below),
+and no mutant in ``prm_result_stage`` survives.
+
 Coverage and mutants
 --------------------
 
@@ -176,15 +214,21 @@ them, because neither changes any output:
 The bench asserts the two allocator rules that the second argument rests on
 (see Assertions).
 
-The partition's own run catches every mutant it draws in all logic and 9 of
-10 in control logic. Its survivor stops ``targeted`` of plane 7 at 1
+The partition's own run, through the top, catches every mutant it draws in
+all logic and 18 of 20 in control logic. The two that the top cannot catch
+stop ``targeted`` of plane 7 (mutant 91) or plane 5 (mutant 106) at 1
 (``command_op == OP_POST || command_op == OP_CONSUME`` in ``prm_plane``), so
-that plane would take a lookup or a clear with ``cmd_sel`` high as an update.
-The top's scheduler sets ``cmd_sel`` only with a post or a consume, so no
-output of the top can change. This rests on reading the scheduler, not on a
-test or a simulation of the mutant. The partition bench drives the partition
-only through the top, so no test gives the partition a lookup with
-``cmd_sel`` high.
+that the plane takes a lookup or a clear with ``cmd_sel`` high as an update.
+The top's scheduler sets ``cmd_sel`` only with a post or a consume.
+``tests/part/prm_part_tb.sv`` therefore drives the partition at its own
+ports, as an extra bench of the partition's sign-off configuration, and
+catches both. It keeps a reference of the planes, flags and lookup pipeline
+and checks every output in every cycle. Its runs are ``select`` (lookups and
+clears with ``cmd_sel`` high and low, around posts and consumes into the
+same entry), ``basic`` (both ends of the block, wildcards, claims and a
+reset) and ``random`` with seeds 1 to 3, about 1.5 s together. With it the
+partition's runs catch 20 of 20 control mutants. An extra bench does not
+count at a release, where the partition's figure is again 18 of 20.
 
 ``make mutant-compare`` simulates both mutants beside the real design. The
 script ``tests/mutants/mutant_compare.py`` reads the mutations from

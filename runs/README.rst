@@ -178,3 +178,33 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 1,803 / 3,410
      - `release-1.1 <release-1.1.rst>`_
+   * - result_reset-1
+     - top
+     - release 1.2 result reset ECO on the release 1.1 top, to GDS
+     - +50.7 (final report)
+     - 0
+     - +5.9 (FF, final report)
+     - none (incremental route of 320 nets)
+     - 0 (router)
+     - 3,424
+     - `result_reset-1 <result_reset-1.rst>`_
+   * - prm_part-signoff-5
+     - partition
+     - whole sign-off of record, layout of release 1.0, with the partition bench
+     - +91.0 (sign-off)
+     - 0
+     - +10.3 (FF, sign-off)
+     - none
+     - 0 (router), 0 (drc)
+     - 1,803
+     - `signoff-5 <signoff-5.rst>`_
+   * - tagus_prm-signoff-5
+     - top
+     - whole sign-off of record of the release 1.2 ECO (SIGNOFF OPEN, equiv)
+     - +57.1 (sign-off), +46.9 (flat)
+     - 0
+     - +5.6 (FF, sign-off and flat)
+     - none
+     - 0 (router), 0 (drc)
+     - 3,424
+     - `signoff-5 <signoff-5.rst>`_

@@ -38,3 +38,23 @@ tagus_prm,setup_slack_ns,0.061561
 tagus_prm,synth_cells,12413
 tagus_prm,timed_endpoints,25932
 tagus_prm,wire_length_um,309411
+tagus_prm_result_reset,bench_clear_cycles,64
+tagus_prm_result_reset,bench_cycles,12201
+tagus_prm_result_reset,bench_hdr_latency_cycles,9
+tagus_prm_result_reset,bench_match_rate_mps,166.7
+tagus_prm_result_reset,bench_miss_rate_mps,833.3
+tagus_prm_result_reset,bench_window_end_ns,9709.8
+tagus_prm_result_reset,bench_window_start_ns,2509.8
+tagus_prm_result_reset,cell_area_um2,3424.07
+tagus_prm_result_reset,core_area_um2,173059
+tagus_prm_result_reset,die_area_um2,174889
+tagus_prm_result_reset,excepted_endpoints,8
+tagus_prm_result_reset,exceptions,10
+tagus_prm_result_reset,hold_slack_ns,0.005639
+tagus_prm_result_reset,max_delays_ns,13.6
+tagus_prm_result_reset,period_ns,1.2
+tagus_prm_result_reset,power_mw,253.791
+tagus_prm_result_reset,setup_slack_ns,0.057052
+tagus_prm_result_reset,synth_cells,12272
+tagus_prm_result_reset,timed_endpoints,25932
+tagus_prm_result_reset,wire_length_um,310082
