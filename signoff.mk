@@ -94,7 +94,7 @@ SIGNOFF_STEPS := \
     "$(PYTHON) checks/check_slvt.py $(ECO_LAYOUT)/final.def" \
     "$(PYTHON) checks/check_slvt.py $(ECO_LAYOUT)/final.v"
 
-signoff: handoff
+signoff: handoff synth-eco
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff step: $$step"; \
 	    if ! sh -c "$$step"; then failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \
