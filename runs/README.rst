@@ -208,3 +208,13 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 3,424
      - `signoff-5 <signoff-5.rst>`_
+   * - release-1.2
+     - both
+     - fresh clone of c6789ac: make signoff and the release bars (top fails on equiv)
+     - +91.0 / +57.1 (sign-off), +46.9 (flat)
+     - 0
+     - +10.3 / +5.6 (FF, sign-off)
+     - none
+     - 0 (router), 0 (drc)
+     - 1,803 / 3,424
+     - `release-1.2 <release-1.2.rst>`_

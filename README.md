@@ -11,7 +11,8 @@ on ASAP7 with RVT and LVT cells only (no SLVT), at 833 MHz.
 
 <img src="runs/images/tagus_prm_result_reset_1.png" width="260" alt="tagus_prm after the result reset ECO, run result_reset-1, sign-off run signoff-5">
 
-**Release 1.2 is the result reset ECO** on release 1.1's routed top: the
+**Release 1.2 is commit c6789ac** (run `release-1.2`), the result reset
+ECO on release 1.1's routed top: the
 result data outputs `res_hit`, `res_index`, `res_msg_id` and `res_desc` now
 read 0 after every core reset until the first result (*Tagus-PRM
 interface*, section "Results"). The RTL and bench change are patches in
@@ -28,15 +29,19 @@ ECO's start.
 **Status: the partition is signed off; the top is not.** In run
 `signoff-5` the sign-off command says SIGNOFF PASS on the partition (28
 checks) and SIGNOFF OPEN on the changed top: 30 checks pass, its `[frozen]`
-figures are within their goals, and one item is open.
+figures are within their goals, and one item is open. Run `release-1.2`
+repeated it from a fresh clone with the same GDS (make signoff with no
+failed step); the release bars pass on the partition (29 checks) and fail
+on the top only for that item.
 
 - Sign-off's equivalence of the routed ECO with the resynthesized change
   finds the next states of the 155 result port registers different. The RTL
   reads an x at the result queue's slot 15, which its read pointer never
   reaches, and the ECO keeps release 1.1's value there while every
-  resynthesis chooses its own. Two attempts (four synthesis rules for such
-  values) did not remove it; copying the resynthesized cones (1,719 cells)
-  was not tried, because it breaks the frozen placement. The RTL check
+  resynthesis chooses its own. Resynthesis under four rules for such values
+  and a `[[retimed]]` entry did not remove it; copying the resynthesized
+  cones (1,719 cells) was not tried, because it breaks the frozen
+  placement. The RTL check
   against the patched RTL and the project's own equivalence proof pass
   (*Tagus-PRM implementation plan*, section "Release 1.2: result reset
   ECO"). The item stands in `signoff/pending`, so the top's release bars
