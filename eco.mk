@@ -115,7 +115,10 @@ gds-eco: $(ECO_LAYOUT)/final.gds
 
 .PHONY: equiv-eco
 
-# Prove the changed layout's netlist against the patched RTL
+# Prove the changed layout's netlist against the patched RTL. The patch defines
+# the read past the result queue's last slot, so this proof takes no x of the
+# RTL as a don't-care, unlike the release 1.1 top's.
+equiv-eco: EQ_X_DONT_CARE_tagus_prm :=
 equiv-eco: $(ECO_LAYOUT)/final.odb $(ECO_BUILD)/synth/tagus_prm.v
 	$(call eq_run_from,tagus_prm,$(ECO_LAYOUT)/final.v,$(ECO_BUILD)/equiv_final,$(RTL_tagus_prm_eco),$(ECO_SOURCES)/rtl,\
 	    $(TOP_BUILD)/synth/stages,$(ECO_BUILD)/synth/stages)

@@ -9,7 +9,8 @@ third review (T1 to T8) took the release 1.1 floorplan of the top, with only
 the statement of work, the plan and the interface, after the first trial
 layouts; P1 is the fault that those trials found first. A fourth review (E1
 to E8) took the release 1.2 result reset ECO, with the statement of work, the
-plan and the interface only, before the ECO's sign-off. Each row gives the
+plan and the interface only, before the ECO's sign-off; Q1 is the fault that
+the ECO's first sign-off (run ``signoff-5``) found. Each row gives the
 failing case, its severity, what was changed, and the test or run that
 covers it. A row whose test or run has not been made yet says so.
 
@@ -290,3 +291,16 @@ covers it. A row whose test or run has not been made yet says so.
        session, and the hand-off kit is built from them.
      - ``make handoff`` and the kit's timing check against the ECO's
        sign-off (run ``signoff-5``).
+   * - Q1
+     - The sign-off command's equivalence of the routed ECO with the
+       resynthesized change finds the 155 result port registers' next states
+       different: the RTL reads an x where the 15-slot result queue is read
+       at pointer 15, which the pointer never takes, and release 1.1's
+       netlist and the resynthesis give that x different values.
+     - medium
+     - The patch ``eco/prm_fifo_past_last.patch`` defines that read as the
+       value that release 1.1's netlist gives there (the OR of slots 14, 13,
+       11 and 7), so the patched RTL holds no x and the layout is unchanged
+       (plan, section "Release 1.2: result reset ECO").
+     - Sign-off equiv and rtl checks of the ECO (run ``signoff-6``), and
+       ``make equiv-eco`` without the x don't-care.

@@ -7,9 +7,10 @@ inside it. You place it as a macro, connect its supply straps on M9, and
 balance your clock trees against its insertion delay. The behaviour at its
 ports is given in *Tagus-PRM interface*.
 
-This page describes release 1.2 (commit c6789ac), the result reset ECO on
-release 1.1's layout. The top's figures were measured on its layout signed off in run
-``signoff-5``; the partition's layout has not changed since run
+This page describes release 1.2 (the commit that run ``release-1.2`` names),
+the result reset ECO on release 1.1's layout. The top's figures were
+measured in run ``signoff-5`` on the layout that run ``signoff-6`` signed
+off unchanged (SIGNOFF PASS); the partition's layout has not changed since run
 ``signoff-2``, and its figures come from there. Each table says what it was
 read from. Where a figure was not measured, the page says so. Release 1.2
 differs from release 1.1 (commit 954f4aa) only in the result data outputs'

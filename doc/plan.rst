@@ -669,28 +669,38 @@ equivalence compares the routed ECO with the change itself.
 Equivalence
 ~~~~~~~~~~~
 
-The result queue has 15 slots behind a 4-bit read pointer, so the RTL reads
-an x at slot 15, which the pointer never reaches. Each synthesis gives that
-x a value of its own, chosen for the best logic around it. A proof against
-the RTL lets any value pass there, but a register-by-register comparison of
-two netlists also tries unreachable states, so it sees the two choices
-differ. The ECO keeps release 1.1's choice in the port register's data
-logic, while the resynthesized change makes another one. The sign-off
-command's equivalence of the routed ECO with the resynthesized change
-therefore finds the 155 port registers' next states different, in run
-``signoff-5``, while its proof against the patched RTL passes. Two
-attempts did not remove the difference. The change was resynthesized under
-each fixed rule for undefined values that synthesis offers, and each differs
-in the same 155 registers. The unchanged release 1.1 RTL resynthesized under
-one of them differs from the release 1.1 layout in the same way, which shows
-that the x, not the change, is the cause. The remaining cure in the layout
-is to copy the resynthesized fan-in cones of the 155 registers into the
-database: 1,719 cells of the resynthesized netlist, the result queue's read
-multiplexer among them, in place of the cells they replace. That was not
-tried, because it is ten times the change and removes start cells, which the
-frozen placement forbids. The cure in
-the RTL (16 slots, or a default at slot 15) needs an RTL change of its own.
-The item stays open in the pending list. The project's own proof of the
-routed ECO against the patched RTL, with the x as a don't-care, is
-``EQUIVALENT``.
+The result queue has 15 slots behind a 4-bit read pointer, so release 1.1's
+RTL reads an x at pointer value 15, which the pointer never takes. Each
+synthesis gives that x a value of its own, chosen for the best logic around
+it. A proof against the RTL lets any value pass there, but a
+register-by-register comparison of two netlists also tries unreachable
+states, so it sees two choices differ. In run ``signoff-5`` the sign-off
+command's equivalence of the routed ECO with the resynthesized change found
+the 155 port registers' next states different for this reason alone, while
+its proof against the patched RTL passed.
+
+Three attempts were made. First, the change was resynthesized under each
+fixed rule for undefined values that synthesis offers; each differed in the
+same 155 registers, and the unchanged release 1.1 RTL resynthesized under one
+of them differed from the release 1.1 layout in the same way, which showed
+that the x, not the change, was the cause. Second, a ``[[retimed]]`` entry
+for the port register changed nothing. Copying the resynthesized fan-in cones
+of the 155 registers into the database (1,719 cells, the queue's read
+multiplexer among them) was not tried, because it is ten times the change and
+removes start cells, which the frozen placement forbids.
+
+Third, and kept: the patch ``eco/prm_fifo_past_last.patch`` defines the read
+past the last slot in the patched copy of ``prm_fifo``, for depths short of a
+power of two only, as the value that release 1.1's netlist gives there. That
+value was found by evaluating the port register's data cone of the release
+1.1 synthesized netlist with the pointer at 15, the queue not empty and the
+port free: in all 155 bits it is the OR of slots 14, 13, 11 and 7, the slots
+whose index differs from 15 in one bit, which is what the read multiplexer's
+decode gives once 15 is a don't-care. The patched RTL then holds no x there,
+its resynthesis gives the same value, and the routed layout needs no change
+for it. The sign-off command's ``equiv`` and ``rtl`` checks of the ECO both
+pass on it, and so does the project's own proof of the routed ECO against
+the patched RTL, which now runs without taking any x of the RTL as a
+don't-care. The other ``prm_fifo`` queues have depths that are powers of two
+and keep the plain read.
 

@@ -158,6 +158,18 @@ Its bench and test changes are patches in ``eco/``, which ``make
 eco-sources`` applies to a copy of the sources in ``build/eco/src``, and the
 ECO's sign-off configuration runs that copy.
 
+The patch ``eco/prm_fifo_past_last.patch`` defines the read of a queue whose
+depth is short of a power of two at a pointer past its last slot. For the
+result queue that is pointer 15, and the read gives the OR of slots 14, 13,
+11 and 7, the value that release 1.1's netlist computes there (plan, section
+"Release 1.2: result reset ECO"). The patched RTL therefore holds no x at the
+result queue's head, and ``make equiv-eco`` proves the routed ECO against it without the don't-care. The
+pointer assertion still checks in every run that the pointer never takes 15,
+so the new read is never selected. Sign-off's coverage nonetheless counts
+both arms of its ``?:`` as reached: in run ``signoff-6`` the coverage data of
+the ``workload`` run give each arm 12,203 hits, the same count, so the
+figure counts the expression's evaluations and does not show the arm taken.
+
 The patched bench checks the result data outputs in every cycle. From the
 first edge that samples the synchronized core reset low until the first
 result is offered, all 155 bits must read 0, in the reset, in the first cycle
@@ -179,7 +191,7 @@ The four-state reset simulation of the ECO also requires the four data
 outputs known after reset (``make xprop-eco``), and the scan shift check
 runs on the ECO's routed netlist.
 
-The ECO's mutant draw (run ``signoff-5``) catches 29 of 30 and 19 of 20 in
+The ECO's mutant draw (runs ``signoff-5`` and ``signoff-6``) catches 29 of 30 and 19 of 20 in
 control logic, with the same two survivors as the release 1.1 top (below),
 and no mutant in ``prm_result_stage`` survives.
 

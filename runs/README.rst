@@ -218,3 +218,13 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 1,803 / 3,424
      - `release-1.2 <release-1.2.rst>`_
+   * - tagus_prm-signoff-6
+     - top
+     - whole sign-off of record of the release 1.2 ECO, with the defined read past the result queue's last slot (SIGNOFF PASS)
+     - +57.1 (sign-off), +46.9 (flat)
+     - 0
+     - +5.6 (FF, sign-off and flat)
+     - none
+     - 0 (router), 0 (drc)
+     - 3,424
+     - `signoff-6 <signoff-6.rst>`_

@@ -55,6 +55,6 @@ tagus_prm_result_reset,max_delays_ns,13.6
 tagus_prm_result_reset,period_ns,1.2
 tagus_prm_result_reset,power_mw,253.791
 tagus_prm_result_reset,setup_slack_ns,0.057052
-tagus_prm_result_reset,synth_cells,12272
+tagus_prm_result_reset,synth_cells,12793
 tagus_prm_result_reset,timed_endpoints,25932
 tagus_prm_result_reset,wire_length_um,310082

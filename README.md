@@ -9,11 +9,11 @@ the ingress, scheduler, block allocator, oldest-block select, four 256x128
 descriptor SRAMs, the result queue and an AXI4-Lite register file. It is built
 on ASAP7 with RVT and LVT cells only (no SLVT), at 833 MHz.
 
-<img src="runs/images/tagus_prm_result_reset_1.png" width="260" alt="tagus_prm after the result reset ECO, run result_reset-1, sign-off run signoff-5">
+<img src="runs/images/tagus_prm_result_reset_1.png" width="260" alt="tagus_prm after the result reset ECO, run result_reset-1, sign-off runs signoff-5 and signoff-6">
 
-**Release 1.2 is commit c6789ac** (run `release-1.2`), the result reset
-ECO on release 1.1's routed top: the
-result data outputs `res_hit`, `res_index`, `res_msg_id` and `res_desc` now
+**Release 1.2 is the commit that run `release-1.2` names**
+(`runs/release-1.2.rst`), the result reset ECO on release 1.1's routed top:
+the result data outputs `res_hit`, `res_index`, `res_msg_id` and `res_desc` now
 read 0 after every core reset until the first result (*Tagus-PRM
 interface*, section "Results"). The RTL and bench change are patches in
 `eco/`, applied by make to a copy of the sources, and the layout change is a
@@ -26,26 +26,23 @@ commits: `git checkout 954f4aa && make gds-tagus_prm` gives
 the same target on this commit still builds that top unchanged, as the
 ECO's start.
 
-**Status: the partition is signed off; the top is not.** In run
-`signoff-5` the sign-off command says SIGNOFF PASS on the partition (28
-checks) and SIGNOFF OPEN on the changed top: 30 checks pass, its `[frozen]`
-figures are within their goals, and one item is open. Run `release-1.2`
-repeated it from a fresh clone with the same GDS (make signoff with no
-failed step); the release bars pass on the partition (29 checks) and fail
-on the top only for that item.
+**Status: both levels are signed off.** The sign-off command says SIGNOFF
+PASS on the partition (28 checks, run `signoff-5`; the partition has not
+changed since) and on the changed top from its own configuration (31
+checks, run `signoff-6`), whose `[frozen]` figures are within their goals.
+The release bars pass on the partition (29 checks) and on the top; run
+`release-1.2` repeats both from a fresh clone.
 
-- Sign-off's equivalence of the routed ECO with the resynthesized change
-  finds the next states of the 155 result port registers different. The RTL
-  reads an x at the result queue's slot 15, which its read pointer never
-  reaches, and the ECO keeps release 1.1's value there while every
-  resynthesis chooses its own. Resynthesis under four rules for such values
-  and a `[[retimed]]` entry did not remove it; copying the resynthesized
-  cones (1,719 cells) was not tried, because it breaks the frozen
-  placement. The RTL check
-  against the patched RTL and the project's own equivalence proof pass
-  (*Tagus-PRM implementation plan*, section "Release 1.2: result reset
-  ECO"). The item stands in `signoff/pending`, so the top's release bars
-  fail on it.
+The top's first sign-off (run `signoff-5`) left its equivalence with the
+resynthesized change open: the release 1.1 RTL reads an x where the 15-slot
+result queue is read at pointer 15, which the pointer never takes, and
+release 1.1's netlist and the resynthesis gave it different values in the
+155 result port registers. The patch `eco/prm_fifo_past_last.patch` now
+defines that read, in the patched sources only, as the value that release
+1.1's netlist gives (the OR of slots 14, 13, 11 and 7), so the layout needs
+no change and the equivalence passes (*Tagus-PRM implementation plan*,
+section "Release 1.2: result reset ECO"). The resynthesized netlist, which
+only the equivalence check reads, grew by 521 cells for it.
 
 The project's own checks passed on the changed layout: flat timing across
 both levels, the hand-off kit's timing against sign-off, the clock-tree,
@@ -73,16 +70,18 @@ open items:
 - The bench's assertions run in `tb/run.sh` and in CI, but not in
   sign-off's own bench runs. The bench is locked at its release 1.0
   content; release 1.2's bench changes are the patch `eco/tagus_prm_tb.patch`.
-- The equivalence proof of the top lets the RTL's x take any value (see the
-  open item above).
+- The project's equivalence proof of the release 1.1 top lets the RTL's x
+  at the result queue's pointer 15 take any value (*Tagus-PRM
+  verification*, section "Equivalence don't-care"); the release 1.2 ECO's
+  proof runs without it, since the patch defines that read.
 - No LVS was run on the hand-off kit's LVS netlist, and the checks listed
   under "Not checked" in *Tagus-PRM integration notes* were not run.
 - The design has 88,869 placed instances without fill, against the
   statement's figure of about 114,000, because the state lives in the SRAMs
   and `ENTRIES` is at its largest setting (*Tagus-PRM implementation plan*).
-- The sign-off DRC of the top took 3,097 s in run `signoff-5`, with other
-  jobs on the machine, so a whole sign-off of the top now takes about an
-  hour.
+- The sign-off DRC of the top took 1,888 s of the 35 min 9 s whole run in
+  run `signoff-6` (3,097 s in run `signoff-5`, with other jobs on the
+  machine).
 
 **RTL freeze:** declared at commit 292328f. Later RTL changes need a reason
 from a report, a review or a failing test, and a run record.
@@ -94,30 +93,31 @@ Figures come from the sign-off command's report of the run named, at SS with
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 833 MHz (1.2 ns) | setup slack +91.0 ps (partition), +57.1 ps (top), +46.9 ps flat; hold +10.3 ps and +5.6 ps at FF | signoff-5 |
+| Core clock | 833 MHz (1.2 ns) | setup slack +91.0 ps (partition), +57.1 ps (top), +46.9 ps flat; hold +10.3 ps and +5.6 ps at FF | signoff-5, signoff-6 |
 | Posted-and-matched rate | at least 166 M/s | 166.7 M/s | signoff-5, bench run `workload` |
 | Unmatched header rate | at least 830 M/s | 833.3 M/s | signoff-5, bench run `miss_rate` |
 | Header-to-result latency | at most 9 cycles | 9 cycles | signoff-5, bench run `latency` |
-| SLVT instances | 0 | 0 in both levels' final netlist and DEF | signoff-5 |
+| SLVT instances | 0 | 0 in both levels' final netlist and DEF | signoff-5, signoff-6 |
 | Partition utilization | 54% at floorplan | 53.99% | prm_part-place-1 |
 | Partition aspect ratio | 1:1 to 1:2 | 1:1.77 (134.0 x 237.3 um core) | prm_part-place-1 |
 | Partition outline | at most 32,700 um2 | 32,616 um2 (136.2 x 239.5 um die) | signoff-5 |
-| Top outline | at most 175,000 um2 (locked limit 194,000 um2) | 174,889 um2 (351.6 x 497.3 um die), unchanged by the ECO; release 1.0 193,581 um2 | signoff-5 |
+| Top outline | at most 175,000 um2 (locked limit 194,000 um2) | 174,889 um2 (351.6 x 497.3 um die), unchanged by the ECO; release 1.0 193,581 um2 | signoff-6 |
 | Channel width | at most 12 um | 12.0 um (centre and column channels) | tagus_prm-route-2 |
-| Pin edges | headers and posts west, results east, AXI4-Lite south | as required, pins unchanged by the ECO; AXI4-Lite pins at x 13.0 to 37.9 um | signoff-5 |
-| Routing layers | signals M1 to M7, power M8 and M9 | 0 nets above M7, supplies up to M9 | signoff-5 |
-| Placed instances | about 114,000 | 88,869 without fill (4 x 17,572 + 18,581 top cells, of which 11,369 are taps) | signoff-5 |
-| Core insertion delay | at most 595 ps | 363.9 ps, flat across both levels | signoff-5 |
-| Control insertion delay | at most 714 ps | 336.8 ps | signoff-5 |
-| Skew | at most 100 ps per domain | 41.9 ps core, 2.2 ps control, flat across both levels | signoff-5 |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | 0.25% partition, 1.21% top | signoff-5 |
-| Hold buffers | under 10% of cell area | 0.45% partition, 2.13% top (869 hold and port delay cells, 72.9 of 3,424.1 um2, as in release 1.1) | signoff-5 |
-| Port registers | within 30 ps of one arrival per clock | 25.6 ps top core clock, 7.9 ps in each partition (flat); sign-off 31.6 ps, bar 60 ps | signoff-5 |
-| Coverage | 90% of lines and branches | 100% and 99.5% (top), 100% and 100% (partition) | signoff-5 |
-| ECO cells added | at most 328 (twice the plan's 164) | 164 | signoff-5 |
-| ECO nets rerouted | at most 640 (twice the plan's 320) | 353 | signoff-5 |
-| ECO start cells moved or removed | 0 | 0 moved, 0 removed, 0 resized; die, pins and clock tree unchanged | signoff-5 |
-| Result data outputs after reset | 0 until the first result | 0 in every cycle checked, in all twelve bench runs and the four-state simulation | signoff-5 |
+| Pin edges | headers and posts west, results east, AXI4-Lite south | as required, pins unchanged by the ECO; AXI4-Lite pins at x 13.0 to 37.9 um | signoff-6 |
+| Routing layers | signals M1 to M7, power M8 and M9 | 0 nets above M7, supplies up to M9 | signoff-6 |
+| Placed instances | about 114,000 | 88,869 without fill (4 x 17,572 + 18,581 top cells, of which 11,369 are taps) | signoff-5, signoff-6 |
+| Core insertion delay | at most 595 ps | 363.9 ps, flat across both levels | signoff-5, signoff-6 |
+| Control insertion delay | at most 714 ps | 336.8 ps | signoff-5, signoff-6 |
+| Skew | at most 100 ps per domain | 41.9 ps core, 2.2 ps control, flat across both levels | signoff-5, signoff-6 |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | 0.25% partition, 1.21% top | signoff-5, signoff-6 |
+| Hold buffers | under 10% of cell area | 0.45% partition, 2.13% top (869 hold and port delay cells, 72.9 of 3,424.1 um2, as in release 1.1) | signoff-5, signoff-6 |
+| Port registers | within 30 ps of one arrival per clock | 25.6 ps top core clock, 7.9 ps in each partition (flat); sign-off 31.6 ps, bar 60 ps | signoff-5, signoff-6 |
+| Coverage | 90% of lines and branches | 100% and 99.5% (top), 100% and 100% (partition) | signoff-5, signoff-6 |
+| ECO cells added | at most 328 (twice the plan's 164) | 164 | signoff-6 |
+| ECO nets rerouted | at most 640 (twice the plan's 320) | 353 | signoff-6 |
+| ECO start cells moved or removed | 0 | 0 moved, 0 removed, 0 resized; die, pins and clock tree unchanged | signoff-6 |
+| Result data outputs after reset | 0 until the first result | 0 in every cycle checked, in all twelve bench runs and the four-state simulation | signoff-6 |
+| ECO equivalence | routed ECO equal to the resynthesized change | 5,913 of 5,913 registers, 199 of 199 outputs | signoff-6 |
 
 ## Building and testing
 
