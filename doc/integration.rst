@@ -7,7 +7,7 @@ inside it. You place it as a macro, connect its supply straps on M9, and
 balance your clock trees against its insertion delay. The behaviour at its
 ports is given in *Tagus-PRM interface*.
 
-This page describes release 1.2 (the commit that run ``release-1.2`` names),
+This page describes release 1.2 (commit 1f0391e, run ``release-1.2``),
 the result reset ECO on release 1.1's layout. The top's figures were
 measured in run ``signoff-5`` on the layout that run ``signoff-6`` signed
 off unchanged (SIGNOFF PASS); the partition's layout has not changed since run

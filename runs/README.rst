@@ -210,7 +210,7 @@ Area is standard-cell area without macros.
      - `signoff-5 <signoff-5.rst>`_
    * - release-1.2
      - both
-     - fresh clone of c6789ac: make signoff and the release bars (top fails on equiv)
+     - fresh clone of 1f0391e: make signoff and the release bars, SIGNOFF PASS at both levels (first attempt at c6789ac: top failed on equiv)
      - +91.0 / +57.1 (sign-off), +46.9 (flat)
      - 0
      - +10.3 / +5.6 (FF, sign-off)

@@ -159,6 +159,13 @@ On the same build, each with its own output folder:
 .. code-block:: text
 
    SIGNOFF PASS prm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults    (9 min 46 s)
+   SIGNOFF PASS tagus_prm_result_reset: 32 passed; not applicable: antenna, rebuilt               (38 min 39 s)
+   PASS  record       22 of 22 items passed, 0 s
+
+The top's release run came after the partition's, beside a CI run on the
+same machine for its first 14 minutes. CI on a fresh clone of commit
+1f0391e, which holds this record without the top's release result, passed
+in 854 s.
 
 .. image:: images/tagus_prm_result_reset_1.png
    :width: 360

@@ -11,8 +11,7 @@ on ASAP7 with RVT and LVT cells only (no SLVT), at 833 MHz.
 
 <img src="runs/images/tagus_prm_result_reset_1.png" width="260" alt="tagus_prm after the result reset ECO, run result_reset-1, sign-off runs signoff-5 and signoff-6">
 
-**Release 1.2 is the commit that run `release-1.2` names**
-(`runs/release-1.2.rst`), the result reset ECO on release 1.1's routed top:
+**Release 1.2 is commit 1f0391e** (run `release-1.2`), the result reset ECO on release 1.1's routed top:
 the result data outputs `res_hit`, `res_index`, `res_msg_id` and `res_desc` now
 read 0 after every core reset until the first result (*Tagus-PRM
 interface*, section "Results"). The RTL and bench change are patches in
@@ -30,8 +29,11 @@ ECO's start.
 PASS on the partition (28 checks, run `signoff-5`; the partition has not
 changed since) and on the changed top from its own configuration (31
 checks, run `signoff-6`), whose `[frozen]` figures are within their goals.
-The release bars pass on the partition (29 checks) and on the top; run
-`release-1.2` repeats both from a fresh clone.
+The release bars pass on the partition (29 checks) and on the top (32
+checks), in run `signoff-6` and again in run `release-1.2` from a fresh
+clone of 1f0391e, where `make signoff` rebuilt every level to the same GDS
+with no failed step. The first release attempt, at commit c6789ac, failed
+the top's release bars on equivalence (below).
 
 The top's first sign-off (run `signoff-5`) left its equivalence with the
 resynthesized change open: the release 1.1 RTL reads an x where the 15-slot
