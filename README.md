@@ -46,12 +46,13 @@ no change and the equivalence passes (*Tagus-PRM implementation plan*,
 section "Release 1.2: result reset ECO"). The resynthesized netlist, which
 only the equivalence check reads, grew by 521 cells for it.
 
-The project's own checks passed on the changed layout: flat timing across
+The project's own checks passed on the changed layout (runs `signoff-6`
+and `release-1.2`): flat timing across
 both levels, the hand-off kit's timing against sign-off, the clock-tree,
 port-register, hold-buffer, floorplan and SLVT scripts, the scan shift and
 four-state reset simulations, the data outputs' path from register to pin,
-and the equivalence of both levels' routed netlists with their RTL. Other
-open items:
+and the equivalence of both levels' routed netlists with their RTL. Open
+items:
 
 - The plane macros are clocked only 1 to 10 ps ahead of the flops that drive
   them, against the plan's 30 to 60 ps. Hold closes with 0.45% hold cells,
