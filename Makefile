@@ -216,7 +216,6 @@ clean:
 FORCE:
 
 include flow/tagus_prm.mk
-include eco.mk
 include ci.mk
 include checks/checks.mk
 include model/model.mk

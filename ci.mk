@@ -10,9 +10,9 @@ CI_PLACED := $(BUILD)/prm_part/layout/scan_stitch
 CI_ESTIMATE := $(CI_OUT)/prm_part
 CI_VIEWS := $(CI_ESTIMATE)/views
 
-.PHONY: ci ci-steps test-unit test-bench function-tagus_prm function-prm_part function-eco \
+.PHONY: ci ci-steps test-unit test-bench function-tagus_prm function-prm_part \
     stitch-prm_part check-stitch-prm_part equiv-stitch-prm_part early-prm_part \
-    views-estimate-prm_part early-tagus_prm early-eco
+    views-estimate-prm_part early-tagus_prm
 
 # Run the unit benches
 test-unit:
@@ -33,9 +33,6 @@ function-tagus_prm:
 
 function-prm_part:
 	signoff run signoff/prm_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/prm_part.function
-
-function-eco: eco-sources
-	signoff run signoff/tagus_prm_result_reset.toml --only lock,design,bench --out $(CI_OUT)/tagus_prm_result_reset.function
 
 # Lay out the partition through the scan stitch
 stitch-prm_part: $(CI_PLACED).odb
@@ -82,17 +79,12 @@ views-estimate-prm_part: $(CI_VIEWS)/.done
 	    echo "views: estimate copied to $(PART_VIEWS)"; \
 	fi
 
-# Judge the constraints of the top and of the ECO on their synthesized netlists
+# Judge the top's constraints on its synthesized netlist
 # Synthesis runs with the partition's views as they stand, so the routing
 # and view stages behind them are not run.
 early-tagus_prm: views-estimate-prm_part
 	$(MAKE) --no-print-directory -o $(PART_VIEW_DIR)/.done synth-tagus_prm
 	signoff run signoff/tagus_prm.toml --early $(TOP_BUILD)/synth/tagus_prm.v --out $(CI_OUT)/tagus_prm.early
-
-early-eco: views-estimate-prm_part
-	$(MAKE) --no-print-directory -o $(PART_VIEW_DIR)/.done synth-eco
-	signoff run signoff/tagus_prm_result_reset.toml --early $(ECO_BUILD)/synth/tagus_prm.v \
-	    --out $(CI_OUT)/tagus_prm_result_reset.early
 
 # Run each step with its output in a log of its own, and time it
 # The steps run in two lanes, one led by the top's mutant check and the other
@@ -100,7 +92,7 @@ early-eco: views-estimate-prm_part
 CI_JOBS := 2
 CI_LANE_TOP := function-tagus_prm test-unit test-bench model-test
 CI_LANE_PART := stitch-prm_part test-checks check-stitch-prm_part equiv-stitch-prm_part early-prm_part \
-    views-estimate-prm_part early-tagus_prm early-eco function-eco function-prm_part
+    views-estimate-prm_part early-tagus_prm function-prm_part
 CI_STEPS := $(addprefix ci-,$(CI_LANE_TOP) $(CI_LANE_PART))
 
 .PHONY: $(CI_STEPS)
@@ -129,9 +121,7 @@ ci-equiv-stitch-prm_part: | ci-check-stitch-prm_part
 ci-early-prm_part: | ci-equiv-stitch-prm_part
 ci-views-estimate-prm_part: | ci-early-prm_part
 ci-early-tagus_prm: | ci-views-estimate-prm_part
-ci-early-eco: | ci-early-tagus_prm
-ci-function-eco: | ci-early-eco
-ci-function-prm_part: | ci-function-eco
+ci-function-prm_part: | ci-early-tagus_prm
 
 ci-steps: $(CI_STEPS)
 

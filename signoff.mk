@@ -2,14 +2,8 @@
 
 HANDOFF := $(BUILD)/handoff
 TOP_VIEW_DIR := $(BUILD)/tagus_prm/views
-ECO_VIEW_DIR := $(ECO_BUILD)/views
 
-# The signed-off top is release 1.2's, the result reset ECO on the release 1.1 layout
-SIGNED_TOP_BUILD := $(ECO_BUILD)
-SIGNED_TOP_CONFIG := signoff/tagus_prm_result_reset.toml
-SIGNED_TOP_NAME := tagus_prm_result_reset
-
-.PHONY: signoff handoff views-tagus_prm views-eco equiv-final-prm_part equiv-final-tagus_prm
+.PHONY: signoff handoff views-tagus_prm equiv-final-prm_part equiv-final-tagus_prm
 
 # Write the top's views, one corner a session
 $(TOP_VIEW_DIR)/.done: $(BUILD)/tagus_prm/layout/final.odb flow/write_views.tcl flow/corners.tcl
@@ -22,18 +16,6 @@ $(TOP_VIEW_DIR)/.done: $(BUILD)/tagus_prm/layout/final.odb flow/write_views.tcl 
 	@touch $@
 
 views-tagus_prm: $(TOP_VIEW_DIR)/.done
-
-# Write the changed top's views the same way
-$(ECO_VIEW_DIR)/.done: $(ECO_LAYOUT)/final.odb flow/write_views.tcl flow/corners.tcl
-	@mkdir -p $(ECO_VIEW_DIR)
-	@set -e; for corner in slow typical fast; do \
-	    echo "views: tagus_prm $(ECO) $$corner"; \
-	    VIEW_CORNER=$$corner $(call pnr_run_in,tagus_prm,flow/write_views.tcl,$(ECO_BUILD)); \
-	    mv $(ECO_BUILD)/logs/write_views.log $(ECO_BUILD)/logs/write_views.$$corner.log; \
-	done
-	@touch $@
-
-views-eco: $(ECO_VIEW_DIR)/.done
 
 # Collect GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
 # The SPEF, the LVS netlist and the stand-alone SDC come from plain openroad
@@ -63,9 +45,9 @@ define handoff_level
 	$(PYTHON) flow/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) $(2) --run $(HANDOFF_RUN)
 endef
 
-handoff: gds-prm_part views-prm_part gds-eco views-eco
+handoff: gds-prm_part views-prm_part gds-tagus_prm views-tagus_prm
 	$(call handoff_level,prm_part,,$(BUILD)/prm_part)
-	$(call handoff_level,tagus_prm,--part prm_part,$(SIGNED_TOP_BUILD))
+	$(call handoff_level,tagus_prm,--part prm_part,$(BUILD)/tagus_prm)
 	@ls -l $(HANDOFF)/prm_part $(HANDOFF)/tagus_prm
 
 # Prove each level's routed netlist against the RTL
@@ -79,22 +61,22 @@ equiv-final-tagus_prm: gds-tagus_prm
 # Every step runs even after a failure, so one run lists all that is open.
 SIGNOFF_STEPS := \
     "signoff run signoff/prm_part.toml" \
-    "signoff run $(SIGNED_TOP_CONFIG)" \
+    "signoff run signoff/tagus_prm.toml" \
     "$(MAKE) --no-print-directory handoff-timing" \
     "$(MAKE) --no-print-directory handoff-timing-case" \
     "$(MAKE) --no-print-directory equiv-final-prm_part" \
-    "$(MAKE) --no-print-directory equiv-eco" \
-    "$(MAKE) --no-print-directory check-output-path-eco" \
-    "$(MAKE) --no-print-directory CHECK_STAGE=final SCAN_NETLIST_tagus_prm=$(ECO_LAYOUT)/final.v scan-tagus_prm" \
-    "$(MAKE) --no-print-directory xprop-eco" \
-    "$(MAKE) --no-print-directory FLAT_TOP_NETLIST=$(ECO_LAYOUT)/final.v FLAT_TOP_SPEF=$(ECO_BUILD)/parasitics/final.spef flat-timing" \
+    "$(MAKE) --no-print-directory equiv-final-tagus_prm" \
+    "$(MAKE) --no-print-directory check-output-path" \
+    "$(MAKE) --no-print-directory CHECK_STAGE=final scan-tagus_prm" \
+    "$(MAKE) --no-print-directory xprop-tagus_prm" \
+    "$(MAKE) --no-print-directory flat-timing" \
     "$(MAKE) --no-print-directory check-prm_part" \
     "$(PYTHON) checks/check_slvt.py $(BUILD)/prm_part/layout/final.def" \
     "$(PYTHON) checks/check_slvt.py $(BUILD)/prm_part/layout/final.v" \
-    "$(PYTHON) checks/check_slvt.py $(ECO_LAYOUT)/final.def" \
-    "$(PYTHON) checks/check_slvt.py $(ECO_LAYOUT)/final.v"
+    "$(PYTHON) checks/check_slvt.py $(BUILD)/tagus_prm/layout/final.def" \
+    "$(PYTHON) checks/check_slvt.py $(BUILD)/tagus_prm/layout/final.v"
 
-signoff: handoff synth-eco
+signoff: handoff
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff step: $$step"; \
 	    if ! sh -c "$$step"; then failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \
@@ -103,7 +85,3 @@ signoff: handoff synth-eco
 EQ_CLOCKS_tagus_prm := clk ctl_clk
 EQ_RESETS_tagus_prm := rst_n ctl_rst_n
 
-# The result queue holds 15 entries behind a 4-bit read pointer, so the RTL
-# reads an x at pointer 15, which the pointer never reaches. Without this the
-# proof of the result register stays undecided.
-EQ_X_DONT_CARE_tagus_prm := yes

@@ -10,7 +10,7 @@ CELL_MODELS = $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.
 # Clock gate model for the RTL
 GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: scan-prm_part scan-tagus_prm xprop-tagus_prm flat-timing flat-timing-placed test-check-cases
+.PHONY: scan-prm_part scan-tagus_prm xprop-tagus_prm check-output-path flat-timing flat-timing-placed test-check-cases
 
 # Scan shift through every chain
 SCAN_NETLIST_prm_part ?= $(BUILD)/prm_part/layout/$(CHECK_STAGE).v
@@ -36,6 +36,10 @@ XPROP_COMMON = --simulator "$(SIM_RTL_CMD)" --cell-model $(GATE_MODEL)
 
 xprop-tagus_prm:
 	$(PYTHON) checks/xprop.py --design designs/tagus_prm.json --work $(CHECKS_OUT)/xprop $(XPROP_COMMON)
+
+# Show that the result data outputs leave their registers through buffers and inverters only
+check-output-path: $(BUILD)/tagus_prm/layout/final.odb
+	$(PYTHON) checks/check_output_path.py $(BUILD)/tagus_prm/layout/final.v --ports 'res_(hit|index|msg_id|desc)'
 
 # Flat timing of the routed levels, one session a corner and mode
 # Each level's final stage writes one SPEF, which serves every corner.
@@ -66,7 +70,7 @@ flat-timing-placed:
 # Each check must refuse its kept bad inputs
 CASES_OUT := $(CHECKS_OUT)/cases
 
-test-check-cases: xprop-eco-case
+test-check-cases:
 	@mkdir -p $(CASES_OUT)
 	$(PYTHON) tests/cases/scan_cut_si.py $(SCAN_NETLIST_prm_part) $(CASES_OUT)/scan_cut.v
 	@if $(PYTHON) checks/scan_shift.py $(CASES_OUT)/scan_cut.v --work $(CASES_OUT)/scan_cut $(SCAN_COMMON) \
@@ -77,6 +81,11 @@ test-check-cases: xprop-eco-case
 	    --replace rtl/prm_result_stage.sv=tests/cases/prm_result_stage_no_reset.sv > $(CASES_OUT)/xprop.log 2>&1; then \
 	    echo "xprop passed a result stage without reset"; exit 1; fi
 	@grep -m 2 "is x" $(CASES_OUT)/xprop.log; tail -1 $(CASES_OUT)/xprop.log; echo "xprop refused a result stage without reset"
+	@if $(PYTHON) checks/xprop.py --work $(CASES_OUT)/xprop_no_data_reset $(XPROP_COMMON) \
+	    --replace rtl/prm_result_stage.sv=tests/cases/prm_result_stage_no_data_reset.sv > $(CASES_OUT)/xprop_data.log 2>&1; then \
+	    echo "xprop passed a result stage without the data reset"; exit 1; fi
+	@grep -m 2 "result data" $(CASES_OUT)/xprop_data.log; tail -1 $(CASES_OUT)/xprop_data.log
+	@echo "xprop refused a result stage without the data reset"
 	@if $(PYTHON) checks/flat_timing.py $(FLAT_COMMON) --work $(CASES_OUT)/flat_absent \
 	    --top-netlist $(BUILD)/tagus_prm/layout/place_detail.v --part-netlist $(BUILD)/prm_part/layout/place_detail.v \
 	    --top-spef '$(CASES_OUT)/absent.{corner}.spef' --part-spef '$(CASES_OUT)/absent.{corner}.spef' \

@@ -62,7 +62,13 @@ module prm_fifo #(
     assign slots[slot] = slot_data;
   end
 
-  assign head = slots[read_pointer];
+  // The pointer wraps at LAST, so a depth short of a power of two leaves
+  // pointer values that it never takes. The read there gives 0.
+  if (DEPTH < 2 ** POINTER_BITS) begin : g_past_last
+    assign head = read_pointer > LAST ? '0 : slots[read_pointer];
+  end else begin : g_in_range
+    assign head = slots[read_pointer];
+  end
   assign empty = count == '0;
 
 endmodule
