@@ -33,12 +33,17 @@ define pnr_run
 	|| (tail -30 $(BUILD)/$(1)/logs/$(basename $(notdir $(2))).log; exit 1)
 endef
 
+# Run one layout stage in another build folder: $(1) design, $(2) script, $(3) build folder
+define pnr_run_in
+	DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(3) \
+	$(PNR_CMD) -log $(3)/logs/$(basename $(notdir $(2))).log $(2) > /dev/null \
+	|| (tail -30 $(3)/logs/$(basename $(notdir $(2))).log; exit 1)
+endef
+
 # Prove a placed netlist against the RTL: $(1) design, $(2) netlist, $(3) work folder.
 # A design with several clocks lists them in EQ_CLOCKS_<design>; the check of
 # glitches and crossings is then off, and crossings are left to sign-off.
 # EQ_RESETS_<design> names the reset inputs, held low for four ticks first.
-# EQ_X_DONT_CARE_<design> set to yes lets an x of the RTL take any value,
-# for a design whose reference findings name an x that no state reaches.
 # The scan outputs leave both sides and scan_en is held low, because the chains
 # exist only in the netlist.
 define eq_run
@@ -54,7 +59,7 @@ define eq_run
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS_$(1)),'$(abspath $(lib))'))]" \
-	    "mode: replace" "golden_x: $(if $(EQ_X_DONT_CARE_$(1)),dont_care,free)" "coarse_cells: true" \
+	    "mode: replace" "golden_x: free" "coarse_cells: true" \
 	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(or $(EQ_CLOCKS_$(1)),clk),'$(clock)'))]" \
 	    $(if $(word 2,$(EQ_CLOCKS_$(1))),"control_rule: off") "constants: {scan_en: 0}" \
 	    $(if $(EQ_RESETS_$(1)),"reset: {$(subst @,: ,$(subst $(space),$(comma) ,$(foreach reset,$(EQ_RESETS_$(1)),$(reset)@0)))}" "reset_cycles: 4") \
