@@ -19,6 +19,8 @@ test-unit:
 	bash tests/unit/run_part.sh
 	bash tests/unit/run_regfile.sh
 	bash tests/unit/run_top.sh
+	bash tests/unit/run_sram_clock.sh
+	bash tests/unit/run_sram_clock.sh bad
 
 # Run the bench with its assertions in the four-state simulator
 # Sign-off's bench runs leave the assertions out, and they run here instead.

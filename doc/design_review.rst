@@ -10,7 +10,9 @@ the statement of work, the plan and the interface, after the first trial
 layouts; P1 is the fault that those trials found first. A fourth review (E1
 to E8) took the release 1.2 result reset ECO, with the statement of work, the
 plan and the interface only, before the ECO's sign-off; Q1 is the fault that
-the ECO's first sign-off (run ``signoff-5``) found. Each row gives the
+the ECO's first sign-off (run ``signoff-5``) found. A fifth review (G1 to G9)
+took the release 1.3 SRAM clock gates, with the statement of work, the plan
+and the interface only, before the RTL change was laid out. Each row gives the
 failing case, its severity, what was changed, and the test or run that
 covers it. A row whose test or run has not been made yet says so.
 
@@ -304,3 +306,82 @@ covers it. A row whose test or run has not been made yet says so.
        (plan, section "Release 1.2: result reset ECO").
      - Sign-off equiv and rtl checks of the ECO (run ``signoff-6``), and
        ``make equiv-eco`` without the x don't-care.
+   * - G1
+     - A core reset arrives between an update's read and its write-back, or
+       while a lookup sits in a plane's command register. That access still
+       clocks its SRAM at the first edge of the reset, which a rule that says
+       "in reset every gate is shut" forbids.
+     - low
+     - The rule in *Tagus-PRM interface*, section "SRAM clocks", and the plan
+       now say that an edge at which the synchronized reset is low registers
+       no operation and no write-back, and that an access registered before
+       that edge still clocks its SRAM once.
+     - The SRAM clock unit benches, which assert reset in random cycles.
+   * - G2
+     - The plan said that sign-off's shift mode passes no edge through a gate
+       and, in the same paragraph, that sign-off times the gated branches.
+     - low
+     - The plan's section "Power", subsection "Scan", says which session times
+       what: OpenSTA passes no edge through a gate whose test enable is held
+       at 1 by case analysis, the flow's sessions leave ``scan_en`` free, and
+       the sign-off command times the gated SRAMs in shift mode.
+     - Sign-off slack in shift mode and the scan shift simulation of both
+       levels.
+   * - G3
+     - The plan named the oldest-block select as the source of the
+       descriptor SRAM's enable, where the read is in slot s + 5 and its
+       enable comes from the winner register.
+     - low
+     - The plan names the winner register (``win_hit``, ``win_block``).
+     - Sign-off's clock-gating setup check at SS; the run record gives the
+       gate's slack.
+   * - G4
+     - Balancing the gated plane branches could cost the plane SRAMs their
+       1 to 10 ps lead over their drivers, or push the partition's tree past
+       its 250 ps share.
+     - medium
+     - Each gate is placed beside its SRAM's clock pin before the tree is
+       built (``flow/place_detail.tcl``). The first layout without that step
+       reached 269 ps of insertion at SS; with it the tree is at 249 ps and
+       the SRAMs lead the mean flop by 30 ps at SS.
+     - The clock tree check of each build, and sign-off's clocks check.
+   * - G5
+     - 1.345 pJ at 833 MHz is 1.12 mW, not 2.24 mW.
+     - low
+     - The Liberty view charges 1.345 pJ at the rising and at the falling
+       edge. The plan says so; the 2.24 mW stands.
+     - Sign-off's per-instance power table (2.378 mW a plane SRAM with its
+       leakage).
+   * - G6
+     - Nothing showed that the power check charges an SRAM clock pin at the
+       gated clock's rate, so the saving might not appear in the figure.
+     - medium
+     - A power-only sign-off run on the first gated partition was made
+       before the rest of the work.
+     - Run ``prm_part-power-1``: 47.0 mW against 55.8 mW, as derived.
+   * - G7
+     - The top's goal of 217.0 mW matched neither derivation that the plan
+       showed.
+     - low
+     - The plan gives it as four partitions at their goal of 48.5 mW plus
+       22.5 mW for the descriptor SRAMs and the top's own cells.
+     - Sign-off goals of both levels.
+   * - G8
+     - The interface said that a post reads ten planes, while the SRAM clock
+       rule clocks no plane of a wildcarded field, and the rule's timing was
+       hard to check against the ports.
+     - low
+     - The partition's cycle table and the rule now count from the cycle in
+       which an operation is presented on ``cmd_*``, and leave the wildcarded
+       planes out.
+     - The SRAM clock unit benches.
+   * - G9
+     - A gated edge reaches the SRAM model some simulation steps after
+       ``clk``. A model that sampled late would read the command register's
+       next value.
+     - low
+     - No change: the gate's model is the kit cell's, which drives the
+       gated clock in the same time step and before the flops' nonblocking
+       updates.
+     - The bench on the RTL and on both netlists (sign-off's bench and
+       gatesim checks).

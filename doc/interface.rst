@@ -421,6 +421,44 @@ In RTL, ``scan_out`` is tied to zero and ``scan_in`` is not read. The chains
 are stitched after placement. The two flops of each reset synchronizer are in
 no chain.
 
+SRAM clocks
+-----------
+
+Every SRAM is clocked through a clock gate of its own, and its clock runs only
+in the cycles in which the SRAM is read or written, or while ``scan_en`` is 1.
+For an operation presented to a partition on ``cmd_*`` in cycle ``t``
+(section "Partition ``prm_part``"), and for the top's pipeline slots
+(*Tagus-PRM implementation plan*, section "Pipeline"), these are the only
+edges at which an SRAM's clock may rise, and it must rise at each of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Edge
+     - Access
+   * - Plane SRAM
+     - end of ``t + 1``
+     - a lookup or a clear; a consume with ``cmd_sel``; a post with
+       ``cmd_sel`` unless the plane's field is wildcarded
+   * - Plane SRAM
+     - end of ``t + 2``
+     - the write-back of that post or consume
+   * - Descriptor SRAM of block b
+     - end of ``s + 5``
+     - the read of a descriptor of block b for a lookup issued in ``s``, and
+       the write of a post into block b issued in ``s``
+
+The core reset is synchronous inside the block: an edge at which the
+synchronized reset is low registers no operation and no write-back, so the
+accesses that it would have registered do not happen. An access already
+registered before that edge still clocks its SRAM. The plane clear after
+every reset is a sequence of clear operations and follows the same rule.
+
+A missing edge loses an access and changes the results. An extra edge
+changes no output but costs power, so it is checked by a bench of its own
+(*Tagus-PRM verification*, section "SRAM clock rule").
+
 Partition ``prm_part``
 ----------------------
 
@@ -489,7 +527,8 @@ Cycle by cycle, for an operation presented on ``cmd_*`` in cycle ``t``:
      - Clear
    * - t + 1
      - All ten planes read at the key's chunks.
-     - Ten planes read at the key's chunks.
+     - The planes read at the key's chunks, except, for a post, those of a
+       wildcarded field.
      - Word ``cmd_entry[5:0]`` of all ten planes written to zero; every valid
        flag cleared.
    * - t + 2

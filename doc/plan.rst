@@ -560,6 +560,212 @@ cycle, with two blocks of three entries. Three entries are the fewest at which
 three lookups in flight can match one block, which the registered claim
 needs. The models' own page lists what they check and leave out.
 
+Power
+-----
+
+Release 1.3 gates the SRAM clocks. The figures below come from sign-off's
+power check on the bench's ``workload`` run, at TT, over its window of
+7,200 ns (6,000 cycles at 833 MHz), in run ``signoff-6`` (release 1.2).
+
+.. list-table:: Release 1.2 power by class, mW
+   :header-rows: 1
+
+   * - Class
+     - Partition
+     - Top
+   * - Total
+     - 55.79
+     - 253.79
+   * - Internal
+     - 23.67
+     - 11.86
+   * - Switching
+     - 0.84
+     - 2.23
+   * - Leakage
+     - 1.29
+     - 0.52
+   * - Clock network
+     - 0.56
+     - 1.15
+   * - Sequential
+     - 1.02
+     - 2.10
+   * - Combinational
+     - 0.43
+     - 1.83
+   * - Macros
+     - 53.78
+     - 248.71
+
+The top's macro figure holds its four partitions at 55.79 mW each and its four
+descriptor SRAMs at 6.37 mW each. Each SRAM is charged three parts: the
+specification's fixed figure (3 mW for a plane SRAM, 4 mW for a descriptor
+SRAM), its leakage (0.13 mW), and the internal energy of its Liberty view,
+1.345 pJ at each rising and each falling edge of the clock pin, enabled or
+not, which is 2.24 mW at 833 MHz. The largest instances in the per-instance table are the
+SRAMs (2.378 mW each for a plane SRAM and 2.370 to 2.412 mW for a descriptor
+SRAM, without the fixed figure), then the clock tree's leaf buffers at 18 to
+26 uW each. The standard cells of a partition take 2.0 mW in all and those of
+the top 5.1 mW, so leakage recovery by a change of threshold voltage could
+save a few tenths of a milliwatt at most. The clock pins of the 44 SRAMs,
+98.6 mW in all, are the part that can be recovered.
+
+Enabled cycles
+~~~~~~~~~~~~~~
+
+A plane SRAM is enabled for a lookup (one cycle, in every partition), for
+the read and the write-back of a post or a consume in its own partition (two
+cycles each, except that a post leaves the planes of a wildcarded field
+alone), and for every cycle of a flush sweep. A descriptor SRAM is enabled for
+the write of a post into its block and for the read of a result's
+descriptor, one cycle each. In the ``workload`` run one message is posted and
+matched every five cycles and the posts alternate between blocks 0 and 1.
+Partition 0 therefore sees a lookup in one cycle of five, and the post and
+the consume of every second message, so its plane SRAMs are enabled in about
+(1 + 4/2)/5 = 60% of the cycles. The descriptor SRAMs of blocks 0 and 1 are
+enabled in 2/10 = 20% of the cycles, and those of blocks 2 and 3 never.
+
+.. list-table:: Enabled cycles in the workload window (6,000 cycles), from the
+   activity of ``ce_in`` in run ``signoff-6``
+   :header-rows: 1
+
+   * - SRAM
+     - Enabled cycles
+     - Duty
+   * - Plane SRAMs 0 to 2 (context), partition 0
+     - 3,729
+     - 62.2%
+   * - Plane SRAMs 3 to 5 (source), partition 0
+     - 3,576
+     - 59.6%
+   * - Plane SRAMs 6 to 9 (tag), partition 0
+     - 3,649
+     - 60.8%
+   * - Descriptor SRAM 0
+     - 1,155
+     - 19.3%
+   * - Descriptor SRAM 1
+     - 1,245
+     - 20.8%
+   * - Descriptor SRAMs 2 and 3
+     - 0
+     - 0%
+
+Clock gates
+~~~~~~~~~~~
+
+Each SRAM gets a clock gate of its own, the project's wrapper
+``prm_clock_gate`` (an ``ICGx1_ASAP7_75t_R``), whose enable is the signal
+that already drives the SRAM's chip enable ``ce_in``. The chip enable stays
+connected, so a gate that is open too often costs power but no function, and
+a gate that stays shut loses reads and writes, which the bench sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Gate
+     - Enable
+   * - Plane SRAM, in ``prm_plane``
+     - ``u_ram_gate``
+     - ``ram_enable``: a lookup, the read of an update (``updating``), its
+       write-back one cycle later (``update_valid``) and each flush cycle
+       (``clearing``); all four come from the plane's own command register
+       and update register
+   * - Descriptor SRAM, in ``prm_desc_store``
+     - ``g_block[b].u_ram_gate``
+     - ``reading || writing``: the result read of a descriptor of block b and
+       the post's write in slot s + 5
+
+The enable covers every access by construction, since it is the same net as
+the chip enable. The update loop's write-back is ``update_valid``, which is
+set in the cycle after every update read, also when a lookup meets it, since
+a lookup and a write-back of one plane never share a cycle in the slot plan
+(section "Pipeline"). A flush, and the plane clear after every reset, write
+one plane word a cycle through ``clearing``. The core reset is synchronous: an
+edge at which it is low registers no command and no write-back, so an access
+registered before that edge still opens its gate once, and none after it
+does until the reset ends. The first access after reset, the first clear,
+opens its gate in the same cycle as its chip enable.
+
+Each gate stands beside its SRAM's clock pin. In the partition the tree
+builder balances the gated branch, and counts the gate's delay and the SRAM's
+inside clock delay, so the plane SRAMs keep their place in the tree; their
+lead of 1 to 10 ps over the flops that drive them must not fall. At the top
+the gate takes the place of the SRAM clock pin at the end of the buffer chain
+that hangs each descriptor SRAM on the register tree. The chain is chosen, as
+in release 1.2, so that the SRAM's clock pin keeps its lead of 41 to 59 ps at
+SS and 26 to 30 ps at FF over its driving flops.
+
+Gate timing
+~~~~~~~~~~~
+
+The gate's latch must hold the enable before the clock rises, so sign-off
+times a clock-gating setup check at SS with OCV and a hold check at FF. The
+gate is clocked ahead of the SRAM by its own delay (about 25 ps at SS), and
+so ahead of the flops that launch the enable, by 30 to 85 ps in all. The
+setup check therefore loses that much against the chip enable's path, out of
+a 1,200 ps cycle. The plane enables are two or three gate levels from the
+plane's command and update registers. The descriptor enable is the winner
+register of the oldest-block select (``win_hit`` and ``win_block``) through a
+block compare and the write slot's OR, and its wire to the SRAM at the far end
+of the top is the longest, so its slack is read in the run record. Hold at
+the gate is easier than at the chip enable, because the gate is clocked
+earlier.
+
+Scan
+~~~~
+
+The gates' test enable is ``scan_en``. In shift mode every SRAM clock runs,
+as in release 1.2, and the SRAMs hold no scan state. In capture
+(``scan_en`` low) each gate follows its enable. The shift mode's constraints
+hold ``scan_en`` at 1 by case analysis. OpenSTA passes no rising edge through
+a gate whose test enable is held at 1, so the flow, whose sessions leave
+``scan_en`` free, times the gated branches with the gate's clock arcs, as it
+did the queue and flag gates of release 1.2, and the sign-off command times
+the gated SRAMs in shift mode itself.
+
+Expected power
+~~~~~~~~~~~~~~
+
+Gating saves 2.24 mW times the share of cycles in which an SRAM is not
+enabled, and each gate adds about 10 uW. With the duties above, partition 0
+saves 8.8 mW and comes to about 47.1 mW. The top counts each partition at its
+own run's power, which is partition 0's share of the workload (half the posts
+and every lookup), so its figure holds four copies of 47.1 mW although
+partitions 2 and 3 take no post and would be enabled in one cycle of five.
+That makes the top's figure an upper bound, about 18 mW above what the
+four partitions would take in the workload. The descriptor SRAMs save
+8.1 mW, so the top comes to about 4 x 47.1 + 17.4 + 5.1 = 210.9 mW.
+
+.. list-table:: Power goals, mW
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2
+     - Derived
+     - Goal (derived plus margin)
+     - Bar of the release
+   * - Partition
+     - 55.79
+     - 47.1
+     - 48.5 (3%)
+     - 50.0
+   * - Top
+     - 253.79
+     - 210.9
+     - 217.0 (four partitions at 48.5, plus 22.5 for the rest, rounded
+       up)
+     - 228.0
+
+Skipping the lookup read in a partition that holds no live receive was looked
+at and not taken. A partition's lookup result is the AND of its valid flags
+and its plane words, so an empty partition could answer without its planes,
+but the saving does not reach either figure: partition 0 holds live receives
+throughout the workload, and the top counts every partition at partition 0's
+power.
+
 Release 1.2: result reset ECO
 -----------------------------
 

@@ -106,6 +106,17 @@ proc macro_instances {} {
     return $found
 }
 
+# Clock gate that drives a macro's clock pin, or NULL
+proc macro_clock_gate {inst} {
+    set net [[$inst findITerm $::macro_clock_pin] getNet]
+    if {$net eq "NULL"} { return NULL }
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]} { return $driver }
+    }
+    return NULL
+}
+
 # Area of placeable cells and of macros, in um2
 proc design_areas {} {
     set cells 0.0

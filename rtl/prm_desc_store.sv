@@ -5,6 +5,7 @@ module prm_desc_store
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  post_issue,
   input  logic [1:0]            post_block,
   input  logic [ENTRY_BITS-1:0] post_entry,
@@ -65,13 +66,22 @@ module prm_desc_store
     logic                  reading;
     logic                  writing;
     logic [ENTRY_BITS-1:0] address;
+    logic                  ram_clk;
 
     assign reading = read_valid && read_block == 2'(block);
     assign writing = write_now && write_block == 2'(block);
     assign address = writing ? write_entry : read_entry;
 
+    // Clock the macro only in the cycles that it reads or writes. Scan shift runs it.
+    prm_clock_gate u_ram_gate (
+      .clk      (clk),
+      .enable   (reading || writing),
+      .scan_en  (scan_en),
+      .gated_clk(ram_clk)
+    );
+
     prm_desc_ram u_ram (
-      .clk       (clk),
+      .clk       (ram_clk),
       .enable    (reading || writing),
       .write     (writing),
       .address   (address),

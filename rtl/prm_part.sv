@@ -66,6 +66,7 @@ module prm_part
     ) u_plane (
       .clk      (clk),
       .rst_n    (rst_n),
+      .scan_en  (scan_en),
       .cmd_valid(cmd_valid),
       .cmd_op   (cmd_op),
       .cmd_sel  (cmd_sel),

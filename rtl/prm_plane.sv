@@ -8,6 +8,7 @@ module prm_plane
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   cmd_valid,
   input  logic [1:0]             cmd_op,
   input  logic                   cmd_sel,
@@ -38,6 +39,7 @@ module prm_plane
   logic                   ram_write;
   logic [CHUNK_BITS-1:0]  ram_address;
   logic [PLANE_WIDTH-1:0] ram_write_data;
+  logic                   ram_clk;
 
   // register the command slice
   always_ff @(posedge clk) begin
@@ -115,8 +117,17 @@ module prm_plane
     end
   end
 
+  // Clock the macro only in the cycles that it is enabled: a lookup, the read
+  // and the write-back of an update, and a flush sweep. Scan shift runs it.
+  prm_clock_gate u_ram_gate (
+    .clk      (clk),
+    .enable   (ram_enable),
+    .scan_en  (scan_en),
+    .gated_clk(ram_clk)
+  );
+
   prm_plane_ram u_ram (
-    .clk       (clk),
+    .clk       (ram_clk),
     .enable    (ram_enable),
     .write     (ram_write),
     .address   (ram_address),

@@ -348,6 +348,7 @@ module tagus_prm
   prm_desc_store u_desc_store (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .post_issue(post_issue),
     .post_block(post_block),
     .post_entry(post_entry),

@@ -83,3 +83,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# power on the workload, from the plan's section "Power": 47.1 mW derived, 3% margin
+[[goal]]
+figure = "power_mw"
+max = 48.5
+
+# a plane SRAM's clock gate stuck open: only power changes, so the SRAM clock bench must see it
+[[fault]]
+name = "plane_clock_stuck_on"
+build = "cp tests/cases/prm_plane_clock_on.sv rtl/prm_plane.sv"
+command = "bash tests/unit/run_sram_clock.sh"
+says = "extra edge"
+
+# a plane SRAM's clock gate stuck shut: lookups and updates are lost
+[[fault]]
+name = "plane_clock_lost"
+build = "cp tests/cases/prm_plane_clock_off.sv rtl/prm_plane.sv"
+fails = "bench"

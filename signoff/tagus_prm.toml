@@ -71,3 +71,22 @@ to_ns = "window_end_ns"
 [[goal]]
 figure = "die_area_um2"
 max = 175000
+
+# power on the workload, from the plan's section "Power": four partitions at
+# their goal and 22.5 mW for the descriptor SRAMs and the top's own cells
+[[goal]]
+figure = "power_mw"
+max = 217.0
+
+# a lost reset on the result data register: the release 1.1 result stage
+[[fault]]
+name = "result_reset_lost"
+build = "cp tests/cases/prm_result_stage_no_data_reset.sv rtl/prm_result_stage.sv"
+fails = "bench"
+
+# a descriptor SRAM's clock gate stuck open: only power changes, so the SRAM clock bench must see it
+[[fault]]
+name = "desc_clock_stuck_on"
+build = "cp tests/cases/prm_desc_store_clock_on.sv rtl/prm_desc_store.sv"
+command = "bash tests/unit/run_sram_clock.sh"
+says = "extra edge"

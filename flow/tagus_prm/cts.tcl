@@ -13,6 +13,13 @@ proc ram_instances {} {
     return $found
 }
 
+# The input that the tree drives for a macro: its clock gate's, else its own
+proc ram_clock_input {inst} {
+    set gate [macro_clock_gate $inst]
+    if {$gate eq "NULL"} { return [$inst findITerm $::macro_clock_pin] }
+    return [$gate findITerm CLK]
+}
+
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -28,7 +35,7 @@ proc middle_arrival {pin corner} {
 # The tree builder would put them on one macro tree with the partitions,
 # which are clocked about 200 ps ahead of the flops.
 foreach inst [ram_instances] {
-    [$inst findITerm $macro_clock_pin] disconnect
+    [ram_clock_input $inst] disconnect
 }
 puts "cts: [llength [ram_instances]] descriptor macros off the clock"
 
@@ -182,11 +189,16 @@ foreach inst [ram_instances] {
         [$macro_box xMax] + $beside : [$macro_box xMin] - $beside}]
     set end_y [expr {min($pin_y, [$macro_box yMax] - [dbu 1.0])}]
 
-    # Chain from the tap buffer to the pin, one net a link
+    # Size the gate for the macro's 25 fF clock pin, which the tree builder
+    # would do on a net that it builds, since the gate's clock input is off the tree
+    set gate [macro_clock_gate $inst]
+    if {$gate ne "NULL"} { $gate swapMaster [[ord::get_db] findMaster $ram_clock_gate] }
+
+    # Chain from the tap buffer to the pin, or to the pin's clock gate, one net a link
     set chain {}
     set net [odb::dbNet_create [block] ram_clock_$index]
     $net setSigType CLOCK
-    $iterm connect $net
+    [ram_clock_input $inst] connect $net
     for {set link 0} {$link <= $ram_clock_repeaters + 1} {incr link} {
         set buffer [odb::dbInst_create [block] $ram_buffer_master ram_clock_buf_${index}_$link]
         [$buffer findITerm Y] connect $net

@@ -78,6 +78,7 @@ set clock_cluster_size 32
 set ram_master fakeram_256x128
 set ram_clock_lead {30 60}
 set ram_clock_buffer BUFx12f_ASAP7_75t_L
+set ram_clock_gate ICGx8DC_ASAP7_75t_L
 set ram_clock_repeaters 1
 set ram_clock_tries 64
 set ram_clock_window 330
