@@ -189,6 +189,12 @@ $(BUILD)/prm_part/equiv/passed: $(BUILD)/prm_part/stamps/equiv.hash
 
 equiv-prm_part: $(BUILD)/prm_part/equiv/passed
 
+# Clock-gating slack of each SRAM gate, on the final layout
+.PHONY: report-gates-prm_part report-gates-tagus_prm
+report-gates-prm_part report-gates-tagus_prm: report-gates-%:
+	$(call pnr_run,$*,flow/gate_report.tcl)
+	@grep "^gate_report:" $(BUILD)/$*/logs/gate_report.log
+
 # Check scripts must refuse their kept bad inputs
 test-checks: $(BUILD)/platform/.done
 	@for case in tests/cases/slvt_*.v; do \

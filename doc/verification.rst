@@ -121,79 +121,80 @@ there, one cycle after ``consume_done``.
 Equivalence don't-care
 ----------------------
 
-The routed top is proved equal to its RTL with ``EQ_X_DONT_CARE_tagus_prm``,
-which lets every x that the reference keeps take any value, in every cycle.
-The partitions and the descriptor macros are boxes in that proof, and
-registers without reset start in any state, so the only x left are these:
+From release 1.3 no x of the RTL is taken as a don't-care: each level's
+routed netlist is proved equal to its RTL with every x of the reference free.
+Up to release 1.2 the top's proof let the x at the result queue's head take
+any value. The queue holds 15 entries behind a 4-bit read pointer, and the
+RTL read an x at pointer 15, which the pointer never takes. ``prm_fifo`` now
+gives 0 there, for any depth short of a power of two. The pointer is reset
+to 0 and wraps from 14, and the pointer assertion checks in every run that it
+never takes 15, so the new read is never selected. Sign-off's coverage
+nonetheless counts both arms of its ``?:`` as reached, because it counts the
+expression's evaluations and not the arm taken.
+
+Result data after reset
+-----------------------
+
+From release 1.2 the result data outputs ``res_hit``, ``res_index``,
+``res_msg_id`` and ``res_desc`` read 0 after every core reset until the first
+result. The bench checks them in every cycle: from the first edge that
+samples the synchronized core reset low until the first result is offered,
+all 155 bits must read 0. The check counts the core resets whose first cycle
+after release it saw, the power-up reset included, and fails if one was
+missed. Within eight edges of a control reset the outputs may change only
+with a new result. The ``core_reset`` run holds a hit at the port with
+``res_ready`` low until every result credit is used, so that the reset meets
+a held result with at least two more queued behind it. The ``ctl_reset`` run
+pulses the control reset alone, once with a result held and once with none,
+and requires every result output to keep its value.
+
+On release 1.1's result stage (``tests/cases/prm_result_stage_no_data_reset.sv``)
+the bench fails ``core_reset`` and ``ctl_reset`` at the power-up reset, and
+the top's configuration plants that case as a ``[[fault]]``. The four-state
+reset simulation also requires the four data outputs known after reset, and
+``make test-checks`` sees it refuse the same case.
+
+SRAM clock rule
+---------------
+
+From release 1.3 every SRAM is clocked through a gate of its own
+(*Tagus-PRM interface*, section "SRAM clocks"). A gate that stays shut loses
+reads and writes, which the bench sees in every run. A gate that is open too
+often changes no output, so two unit benches check the rule itself, and
+``bash tests/unit/run_sram_clock.sh`` runs them:
 
 .. list-table::
    :header-rows: 1
 
-   * - Source
-     - Why it never reaches an output
-   * - The result queue's head, ``slots[read_pointer]`` in ``prm_fifo``, is x
-       at pointer 15
-     - The pointer is reset to 0 and wraps from 14, and the result port loads
-       the head only when the queue is not empty. The pointer assertion checks
-       this in every run.
-   * - The result port's load has no ``else``, so the reference gives an x
-       when neither the queue nor the incoming result is loaded
-       (``res_hit``, ``res_index``, ``res_msg_id``, ``res_desc``)
-     - In that case the port keeps its own value. The two loads exclude each
-       other, since one needs an empty queue and the other a queue that is
-       not empty, so the x is never selected.
+   * - Bench
+     - What it drives and checks
+   * - ``tests/unit/prm_plane_clock_tb.sv``
+     - Two planes, with and without a wildcarded field, on one random command
+       stream that keeps the slot plan: busy and sparse traffic, 64-word
+       clear sweeps, two stretches of 400 cycles with ``scan_en`` high and 60
+       short resets in traffic. The edges that the rule allows are worked out
+       from the inputs alone, and every rise of the SRAM's clock pin is
+       counted at every edge. An extra or a missing edge is an error.
+   * - ``tests/unit/prm_desc_clock_tb.sv``
+     - The descriptor store, with reads and posts into all four blocks, the
+       posts held as the scheduler holds them, scan stretches and resets;
+       the same count at each block's SRAM.
 
-The don't-care therefore assumes exactly that the result queue is never
-popped at pointer 15. Note that a four-state simulation shows other x, which
-are not x of the proof. The result port registers have no reset, so
-``res_hit``, ``res_index``, ``res_msg_id`` and ``res_desc`` are x from power-up
-until the first result, while ``res_valid`` is low. The bench and the
-four-state reset check read them only while ``res_valid`` is high.
+With ``bash tests/unit/run_sram_clock.sh bad`` the script builds three faulty
+copies, a plane gate stuck open (``tests/cases/prm_plane_clock_on.sv``), a
+plane gate stuck shut (``prm_plane_clock_off.sv``) and a descriptor gate stuck
+open (``prm_desc_store_clock_on.sv``), and passes only if the benches fail on
+each. CI runs both modes. The partition's configuration plants the stuck-open
+plane gate as a ``[[fault]]`` that the SRAM clock benches must catch, and the
+stuck-shut gate as one that the bench must catch; the top's plants the
+stuck-open descriptor gate.
 
-Release 1.2
------------
-
-The result reset ECO keeps ``rtl/`` and ``tb/`` as they are in release 1.1.
-Its bench and test changes are patches in ``eco/``, which ``make
-eco-sources`` applies to a copy of the sources in ``build/eco/src``, and the
-ECO's sign-off configuration runs that copy.
-
-The patch ``eco/prm_fifo_past_last.patch`` defines the read of a queue whose
-depth is short of a power of two at a pointer past its last slot. For the
-result queue that is pointer 15, and the read gives the OR of slots 14, 13,
-11 and 7, the value that release 1.1's netlist computes there (plan, section
-"Release 1.2: result reset ECO"). The patched RTL therefore holds no x at the
-result queue's head, and ``make equiv-eco`` proves the routed ECO against it without the don't-care. The
-pointer assertion still checks in every run that the pointer never takes 15,
-so the new read is never selected. Sign-off's coverage nonetheless counts
-both arms of its ``?:`` as reached: in run ``signoff-6`` the coverage data of
-the ``workload`` run give each arm 12,203 hits, the same count, so the
-figure counts the expression's evaluations and does not show the arm taken.
-
-The patched bench checks the result data outputs in every cycle. From the
-first edge that samples the synchronized core reset low until the first
-result is offered, all 155 bits must read 0, in the reset, in the first cycle
-after it and after it. The check counts the core resets whose first cycle
-after release it saw, the power-up reset included, and fails if one was
-missed. Within eight edges of a control reset the outputs may change only
-with a new result. The ``core_reset`` run now holds a hit at the port with
-``res_ready`` low until every result credit is used, so that the reset meets
-a held result with at least two more queued behind it, and fails if it does
-not. The ``ctl_reset`` run notes the outputs and pulses the control reset
-alone, once with a result held and once with none, and requires every
-result output, ``res_valid`` included, to keep its value. The bench keeps its
-twelve runs.
-
-On the release 1.1 result stage the patched bench fails ``core_reset`` and
-``ctl_reset`` at the power-up reset, whose outputs do not read 0, and the ECO's
-configuration lists that case as a ``[[fault]]``, which its sign-off runs.
-The four-state reset simulation of the ECO also requires the four data
-outputs known after reset (``make xprop-eco``), and the scan shift check
-runs on the ECO's routed netlist.
-
-The ECO's mutant draw (runs ``signoff-5`` and ``signoff-6``) catches 29 of 30 and 19 of 20 in
-control logic, with the same two survivors as the release 1.1 top (below),
-and no mutant in ``prm_result_stage`` survives.
+The descriptor store's bench holds ``post_block``, ``post_entry`` and
+``post_desc`` until the next post, as the scheduler does, because the store
+takes them one cycle after ``post_issue``. The store does not check this at
+its ports, nor that a read and a write never meet in one block in one cycle,
+which only the slot plan rules out. Both are as in earlier releases, and the
+top's bench covers them through the scheduler.
 
 Coverage and mutants
 --------------------
