@@ -343,7 +343,7 @@ covers it. A row whose test or run has not been made yet says so.
      - Each gate is placed beside its SRAM's clock pin before the tree is
        built (``flow/place_detail.tcl``). The first layout without that step
        reached 269 ps of insertion at SS; with it the tree is at 249 ps and
-       the SRAMs lead the mean flop by 30 ps at SS.
+       the SRAMs lead the mean flop by 30 ps at SS (run ``gates-1``).
      - The clock tree check of each build, and sign-off's clocks check.
    * - G5
      - 1.345 pJ at 833 MHz is 1.12 mW, not 2.24 mW.
@@ -358,7 +358,7 @@ covers it. A row whose test or run has not been made yet says so.
      - medium
      - A power-only sign-off run on the first gated partition was made
        before the rest of the work.
-     - Run ``prm_part-power-1``: 47.0 mW against 55.8 mW, as derived.
+     - Run ``gates-1``: 47.0 mW against 55.8 mW, as derived.
    * - G7
      - The top's goal of 217.0 mW matched neither derivation that the plan
        showed.

@@ -769,6 +769,11 @@ power.
 Release 1.2: result reset ECO
 -----------------------------
 
+Release 1.3 takes this change into ``rtl/`` and ``tb/`` and lays out both
+levels afresh, so the patches and ECO stages below build only from release
+1.2's commit (1f0391e). In release 1.3 the result queue's read past its last
+slot gives 0, since no earlier netlist has to be matched.
+
 The result data outputs ``res_hit``, ``res_index``, ``res_msg_id`` and
 ``res_desc`` come from the result stage's port register, which release 1.1
 left without a reset. From release 1.2 the port register is cleared by the
