@@ -7,17 +7,17 @@ inside it. You place it as a macro, connect its supply straps on M9, and
 balance your clock trees against its insertion delay. The behaviour at its
 ports is given in *Tagus-PRM interface*.
 
-This page describes release 1.2 (commit 1f0391e, run ``release-1.2``),
-the result reset ECO on release 1.1's layout. The top's figures were
-measured in run ``signoff-5`` on the layout that run ``signoff-6`` signed
-off unchanged (SIGNOFF PASS); the partition's layout has not changed since run
-``signoff-2``, and its figures come from there. Each table says what it was
-read from. Where a figure was not measured, the page says so. Release 1.2
-differs from release 1.1 (commit 954f4aa) only in the result data outputs'
-reset and in the 164 cells and 353 rerouted nets that make it. Its die,
-pins, placement of every release 1.1 cell, clock tree and scan chains are
-those of release 1.1. Release 1.0 (commit 7e587e4) had a wider top of
-389.232 x 497.340 um with the same ports and partition.
+This page describes release 1.3 (run ``signoff-7``, release run
+``release-1.3``). Both levels were laid out afresh for it from the RTL, with
+the floorplans, outlines and pins of release 1.2, and every SRAM clock now
+runs through a clock gate of its own (*Tagus-PRM implementation plan*,
+section "Power"). Its figures come from run ``signoff-7`` unless a table says
+otherwise; outline, pins and scan chain lengths are those of earlier runs,
+which these layouts keep. Where a figure was not measured, the page says so.
+Release 1.2 (commit 1f0391e) was the result reset ECO on release 1.1's
+layout (commit 954f4aa); release 1.3 has the same ports and the same result
+reset behaviour. Release 1.0 (commit 7e587e4) had a wider top of 389.232 x
+497.340 um with the same ports and partition.
 
 Hand-off kit
 ------------
@@ -36,12 +36,9 @@ manifest lists each file of the kit.
    * - LEF
      - Abstract for placement and routing.
    * - Liberty, slow, typical and fast
-     - Timing model of the block for chip-level timing. From release 1.2 it
-       is written from the ECO's layout, so the ``res_ready`` setup arc
-       includes the new reset gate.
+     - Timing model of the block for chip-level timing.
    * - Routed netlist
-     - Timing and gate-level simulation. From release 1.2 it holds the 155
-       ``result_reset_gate_*`` gates and the ``result_reset_*`` buffers.
+     - Timing and gate-level simulation.
    * - LVS netlist
      - The routed netlist with physical cells and supply connections.
    * - SPEF
@@ -55,8 +52,7 @@ manifest lists each file of the kit.
      - Every file of the kit, listed.
 
 The block uses RVT and LVT cells only. The project's SLVT check passed on
-the final DEF and netlist of both levels (runs ``signoff-2`` and
-``signoff-5``).
+the final DEF and netlist of both levels (run ``signoff-7``).
 
 Outline
 -------
@@ -214,13 +210,13 @@ Clocks
 
 The table gives the clock arrival at every sink, from the block's clock pin,
 measured flat across both levels by the project's flat timing check
-(``make flat-timing``) on the layouts of run ``signoff-5``. Ranges are the
+(``make flat-timing``) on the layouts of run ``signoff-7``. Ranges are the
 latest arrivals, with the constraints' 5% late derate. The port register rows
 give the mean of early and late arrival at the registers that meet the ports,
 which is the point from which the port budgets below are counted. Balance
 your neighbours' trees against those rows.
 
-.. list-table:: Clock insertion delay (flat timing, run ``signoff-5``)
+.. list-table:: Clock insertion delay (flat timing, run ``signoff-7``)
    :header-rows: 1
 
    * - Clock
@@ -230,49 +226,51 @@ your neighbours' trees against those rows.
      - Cap (ps)
    * - ``clk``
      - 5,788 flops of the top
-     - 324.8 to 363.9
-     - 199.7 to 241.6
+     - 411.9 to 442.3
+     - 250.9 to 278.2
      - 595
    * - ``clk``
      - 5,752 flops in the partitions
-     - 331.0 to 348.5
-     - 205.2 to 222.5
+     - 403.6 to 427.1
+     - 250.2 to 265.7
      - 595
    * - ``clk``
-     - 40 plane SRAMs
-     - 323.7 to 335.2
-     - 199.5 to 216.5
+     - 40 plane SRAMs, behind their clock gates
+     - 372.3 to 397.4
+     - 231.4 to 256.1
      - 595
    * - ``clk``
-     - 4 descriptor SRAMs
-     - 276.2 to 300.5
-     - 169.7 to 194.7
+     - 4 descriptor SRAMs, behind their clock gates
+     - 360.0 to 395.5
+     - 227.8 to 245.4
      - 595
    * - ``ctl_clk``
      - 125 flops
-     - 334.6 to 336.8
-     - 175.8 to 177.8
+     - 439.8 to 441.6
+     - 230.5 to 232.2
      - 714
    * - ``clk``
      - 2,057 port registers of the top, mean
-     - 317.3, all within 21.4
-     - 199.8, all within 25.6
+     - 401.7, all within 14.5
+     - 247.0, all within 10.7
      -
    * - ``ctl_clk``
      - 124 port registers, mean
-     - 315.6, all within 1.1
-     - 166.7, all within 1.0
+     - 415.0, all within 0.8
+     - 218.2, all within 0.8
      -
 
-The skew of ``clk`` is 39.1 ps at SS and 41.9 ps at FF over its 11,540 flops,
-and 87.7 ps and 71.9 ps with the SRAMs included. The skew of ``ctl_clk`` is
-2.2 ps and 2.1 ps over its 125 flops. The limit is 100 ps per clock. The
+The skew of ``clk`` is 38.8 ps at SS and 28.0 ps at FF over its 11,540 flops,
+and 82.4 ps and 50.4 ps with the SRAMs included. The skew of ``ctl_clk`` is
+1.9 ps and 1.7 ps over its 125 flops. The limit is 100 ps per clock. The
 sign-off of the top alone, which sees each partition through its Liberty
-view, puts the mean arrival at the ``clk`` port registers at 329.8 ps (SS)
-and 206.4 ps (FF), and at the ``ctl_clk`` port registers at 314.6 ps and
-166.2 ps. It reads the latest ``clk`` port register 31.6 ps after that mean
-at FF (its bar is 60 ps), where the flat check, with its own extraction,
-reads 25.6 ps.
+view, puts the mean arrival at the ``clk`` port registers at 419.4 ps (SS)
+and 260.9 ps (FF), and at the ``ctl_clk`` port registers at 414.4 ps and
+218.0 ps. It reads the latest ``clk`` port register 16.7 ps from that mean
+(its bar is 60 ps). Release 1.2's clock was about 80 ps earlier at SS; the
+clock gates and the tree that balances them moved every sink later by about
+the same amount, so your neighbours' trees must be balanced against these
+figures, not release 1.2's.
 
 ``ctl_clk`` (2.4 ns) must be divided from ``clk`` (1.2 ns) outside the block,
 with each rising edge of ``ctl_clk`` on every second rising edge of ``clk``,
@@ -281,10 +279,10 @@ times the paths between the two clocks as synchronous, with both clocks
 starting at 0 and no offset between their pins. Any skew between the
 ``clk`` and ``ctl_clk`` pins therefore comes out of the hold slack between
 the two clocks. The flat timing check (``make flat-timing``) reports the
-worst path between the two clocks. On the layouts of run ``signoff-5`` it
+worst path between the two clocks. On the layouts of run ``signoff-7`` it
 gave these margins, in function mode:
 
-.. list-table:: Hold slack between the clocks (flat timing, run ``signoff-5``)
+.. list-table:: Hold slack between the clocks (flat timing, run ``signoff-7``)
    :header-rows: 1
 
    * - Paths
@@ -293,13 +291,13 @@ gave these margins, in function mode:
      - FF
    * - ``clk`` flops to ``ctl_clk`` flops (counters into the register file)
      - ``ctl_clk`` later than ``clk``
-     - 43.7 ps
-     - 39.9 ps
+     - 52.5 ps
+     - 52.3 ps
    * - ``ctl_clk`` flops to ``clk`` flops and ports (register file to
        ``scan_out[8]``)
      - ``ctl_clk`` earlier than ``clk``
-     - 142.2 ps
-     - 38.1 ps
+     - 161.8 ps
+     - 44.3 ps
 
 Keep the skew between the two pins well under these margins. In shift mode
 both clocks run at the same 10 ns period with aligned rising edges.
@@ -415,7 +413,7 @@ balanced (see "Clocks"). In release 1.0 only chain 9 did; release 1.1 keeps
 the flops of one clock net together along each chain, and the register
 file now straddles the two western slices.
 
-.. list-table:: Scan chains (project's scan check on the routed netlists of runs ``signoff-2`` and ``signoff-5``)
+.. list-table:: Scan chains (project's scan check on the routed netlists of run ``signoff-7``; the split of chains 8 and 9 by clock is that of run ``signoff-5``)
    :header-rows: 1
 
    * - Chains
@@ -459,7 +457,7 @@ sign-off report gives no current figure. They are averages over the workload.
 The IR drop is the sign-off's static drop, with the supplies taken as ideal
 at each level's own pins.
 
-.. list-table:: Power and static IR drop (sign-off reports, runs ``signoff-2`` and ``signoff-5``)
+.. list-table:: Power and static IR drop (sign-off reports, run ``signoff-7``)
    :header-rows: 1
 
    * - Level
@@ -469,29 +467,32 @@ at each level's own pins.
      - IR drop, VSS
      - Share
    * - ``prm_part``, each copy, within the top's figure
-     - 55.8 mW
-     - 79.7 mA
-     - 0.25% (1.76 mV)
-     - 0.25% (1.74 mV)
+     - 47.0 mW
+     - 67.2 mA
+     - 0.21% (1.48 mV)
+     - 0.21% (1.46 mV)
      - 1%
    * - ``tagus_prm``, whole block
-     - 253.8 mW
-     - 362.5 mA
-     - 1.21% (8.47 mV)
-     - 1.04% (7.27 mV)
+     - 210.6 mW
+     - 300.9 mA
+     - 1.02% (7.14 mV)
+     - 0.87% (6.12 mV)
      - 2%
    * - partition and top together
      -
      -
-     - 1.46%
-     - 1.29%
+     - 1.23%
+     - 1.08%
      - 3%
 
-Your grid must deliver 362.5 mA on average into the ``VDD`` straps and take
-the same from the ``VSS`` straps. Of the block's 253.8 mW, the four partitions
-take 223.2 mW, the descriptor SRAMs 25.5 mW and the top's own cells 5.1 mW.
-The top's drop rose from 0.91% in release 1.0, because the same power
-flows through a die 9.7% smaller with fewer M9 straps.
+Your grid must deliver 300.9 mA on average into the ``VDD`` straps and take
+the same from the ``VSS`` straps. Of the block's 210.6 mW, the four partitions
+take 188.0 mW, the descriptor SRAMs 17.4 mW and the top's own cells 5.1 mW.
+Release 1.3 gates every SRAM clock, so the block takes 43.2 mW less than
+release 1.2 on the same workload, and its supply current varies with the
+traffic more than before: an SRAM whose gate is open draws 2.24 mW more
+than one whose gate is shut. The top counts each partition at partition 0's
+share of the workload, so these figures are an upper bound for it.
 The top's drop is measured from its M9 straps to the partitions' pins and its
 own cells, and the partition's from its M6 pins, so the two add up. Any drop
 in your grid up to the M9 straps is in neither figure.
@@ -505,9 +506,10 @@ estimates:
 - The timing of every path into or out of an SRAM, at SS and FF. Those paths
   use the typical view with a 10% derate, and the block's slow and fast
   Liberty views carry the resulting margins.
-- The SRAM power, which is what their Liberty gives (about 2.4 mW each on the
-  workload) plus a fixed 3 mW for each plane SRAM and 4 mW for each
-  descriptor SRAM. Power, IR drop and the supply currents above follow from
+- The SRAM power, which is what their Liberty gives (2.24 mW at every clock
+  edge pair, charged only while the SRAM's clock gate is open, plus
+  0.13 mW of leakage) and a fixed 3 mW for each plane SRAM and 4 mW for
+  each descriptor SRAM. Power, IR drop and the supply currents above follow from
   it.
 
 The power also leaves out glitches, because the workload's activity comes
@@ -516,7 +518,7 @@ from a simulation without cell delays.
 Not checked
 -----------
 
-These were not checked in runs ``signoff-2`` and ``signoff-5``:
+These were not checked in run ``signoff-7``:
 
 - LVS of the block merged with the chip. Within the block, the kit has no LVS
   deck, so the sign-off traced the GDS's metal and vias to the cells' pins and

@@ -228,3 +228,23 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 3,424
      - `signoff-6 <signoff-6.rst>`_
+   * - gates-1
+     - both
+     - release 1.3 RTL with SRAM clock gates, four trial layouts; gates beside the SRAM clock pins (partition) and sized (top)
+     - +67.0 / +103.5 (flow, builds b)
+     - 0
+     - +9.4 / +5.7 (FF, flow)
+     - none
+     - 0 (router)
+     - 1,819 / 3,424
+     - `gates-1 <gates-1.rst>`_
+   * - signoff-7
+     - both
+     - whole sign-off of record of release 1.3, SIGNOFF PASS at both levels; power 47.01 / 210.63 mW
+     - +81.8 / +104.1 (sign-off), +67.0 (flat)
+     - 0
+     - +8.8 / +5.7 (FF, sign-off), +5.7 (flat)
+     - none
+     - 0 (router), 0 (drc)
+     - 1,819 / 3,424
+     - `signoff-7 <signoff-7.rst>`_
