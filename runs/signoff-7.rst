@@ -207,6 +207,21 @@ Project checks
    check_slvt: PASS                   both levels' final DEF and netlist
    report-gates                       partition: setup +382.8 ps, hold +121.8 ps; top: setup +230.3 ps, hold +236.7 ps
 
+Release bars
+------------
+
+On the same build, each with its own output folder, the partition first:
+
+.. code-block:: text
+
+   SIGNOFF PASS prm_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels     (15 min 34 s)
+   SIGNOFF PASS tagus_prm: 31 passed; not applicable: frozen, antenna, rebuilt            (53 min 10 s)
+   PASS  record       21 of 21 items passed (partition), 22 of 22 (top)
+
+Both shared the machine with the release run's rebuild and sign-off in a
+fresh clone (run ``release-1.3``), which is why the top took longer than its
+record run.
+
 .. image:: images/tagus_prm_signoff_7.png
    :width: 360
 
