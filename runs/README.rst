@@ -248,3 +248,13 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 1,819 / 3,424
      - `signoff-7 <signoff-7.rst>`_
+   * - release-1.3
+     - both
+     - fresh clone of 0f28b45: make signoff and the release bars, SIGNOFF PASS at both levels, same GDS as signoff-7
+     - +81.8 / +104.1 (sign-off), +67.0 (flat)
+     - 0
+     - +8.8 / +5.7 (FF, sign-off)
+     - none
+     - 0 (router), 0 (drc)
+     - 1,819 / 3,424
+     - `release-1.3 <release-1.3.rst>`_

@@ -11,7 +11,7 @@ on ASAP7 with RVT and LVT cells only (no SLVT), at 833 MHz.
 
 <img src="runs/images/tagus_prm_signoff_7.png" width="260" alt="tagus_prm, release 1.3, run signoff-7">
 
-**Release 1.3** (run `release-1.3`, recorded in `runs/release-1.3.rst`) gates
+**Release 1.3 is commit 0f28b45** (run `release-1.3`, recorded in `runs/release-1.3.rst`). It gates
 the SRAM clocks for power. Every plane SRAM and descriptor SRAM is clocked
 through a clock gate whose enable is the SRAM's own chip enable, so the
 clock energy that the SRAM views charge at every edge is spent only in the
@@ -31,7 +31,10 @@ signs off that release.
 **Status: both levels are signed off.** The sign-off command says SIGNOFF
 PASS on the partition (29 checks) and on the top (30 checks) in run
 `signoff-7`, with both power goals met, and the project's own checks passed
-on the same layouts. The release bars are recorded with it.
+on the same layouts. The release bars pass on the partition (30 checks) and
+on the top (31 checks), in run `signoff-7` and again in run `release-1.3`
+from a fresh clone of 0f28b45, where `make signoff` rebuilt both levels to
+the same GDS with no failed step.
 
 What release 1.3 closed, and what stays open:
 
