@@ -27,6 +27,7 @@ STAGE_SCRIPT_scan_swap = flow/scan_swap.tcl
 STAGE_SCRIPT_place_global = flow/place_global.tcl
 STAGE_SCRIPT_scan_stitch = flow/scan_stitch.tcl
 STAGE_SCRIPT_place_repair = flow/place_repair.tcl
+STAGE_SCRIPT_spares = flow/spares.tcl
 STAGE_SCRIPT_place_detail = flow/place_detail.tcl
 STAGE_SCRIPT_cts = flow/cts.tcl
 STAGE_SCRIPT_route_global = flow/route_global.tcl
@@ -95,7 +96,7 @@ $(BUILD)/prm_part/stamps/$(2).hash: $(BUILD)/prm_part/layout/$(1).odb \
 endef
 
 LAYOUT_PAIRS := floorplan:pdn pdn:scan_swap scan_swap:place_global place_global:scan_stitch \
-    scan_stitch:place_repair place_repair:place_detail
+    scan_stitch:place_repair place_repair:spares spares:place_detail
 $(foreach pair,$(LAYOUT_PAIRS),$(eval $(call layout_stage_rule,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 # Stages after placement, timed at several corners
@@ -178,6 +179,16 @@ check-prm_part: $(BUILD)/prm_part/layout/place_detail.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_floorplan.py \
 	    --floorplan $(BUILD)/prm_part/layout/floorplan.def $(BUILD)/prm_part/layout/place_detail.def
 
+# Spare cells against the plan: their reach at detailed placement, where
+# they are placed, and the rest on both final layouts, where cells that
+# timing repair added may stand farther
+.PHONY: check-spares
+check-spares: $(PART_LAYOUT)/final.odb $(BUILD)/tagus_prm/layout/final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_floorplan.py $(BUILD)/tagus_prm/layout/place_detail.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_floorplan.py --reach-note \
+	    --floorplan $(BUILD)/prm_part/layout/floorplan.def $(PART_LAYOUT)/final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_floorplan.py --reach-note $(BUILD)/tagus_prm/layout/final.def
+
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/prm_part/stamps/equiv.hash: $(BUILD)/prm_part/layout/place_detail.odb $(RTL_prm_part) tools/tools.mk FORCE
 	$(stamp_update)
@@ -201,8 +212,11 @@ test-checks: $(BUILD)/platform/.done
 	    if $(PYTHON) checks/check_slvt.py $$case > /dev/null; then echo "check_slvt passed bad input $$case"; exit 1; fi; \
 	    echo "check_slvt refused $$case"; done
 	@for case in tests/cases/floorplan_*.def; do \
-	    if $(PYTHON) checks/check_floorplan.py --no-chains $$case > /dev/null; then echo "check_floorplan passed bad input $$case"; exit 1; fi; \
-	    echo "check_floorplan refused $$case"; done
+	    reason=$$(sed -n 's/^# Refused for: //p' $$case); \
+	    if output=$$($(PYTHON) checks/check_floorplan.py --no-chains $$case); then echo "check_floorplan passed bad input $$case"; exit 1; fi; \
+	    if [ -n "$$reason" ] && ! echo "$$output" | grep -qF "FAIL $$reason"; then \
+	        echo "$$output"; echo "check_floorplan refused $$case, but not for: $$reason"; exit 1; fi; \
+	    echo "check_floorplan refused $$case"; echo "$$output" | grep " FAIL " | grep -v "FAIL (" | sed 's/^check_floorplan: /    /'; done
 	@for case in tests/cases/hold_area_*.def; do \
 	    if PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_hold_area.py $$case > /dev/null; then echo "check_hold_area passed bad input $$case"; exit 1; fi; \
 	    echo "check_hold_area refused $$case"; done

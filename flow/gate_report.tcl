@@ -32,7 +32,7 @@ puts $out [join {sram corner lead_ps drivers} \t]
 foreach corner {slow fast} {
     set leads {}
     foreach inst [macro_instances] {
-        if {[macro_clock_gate $inst] eq "NULL"} continue
+        if {[info exists block_masters] && [[$inst getMaster] getName] in $block_masters} continue
         set name [$inst getName]
         set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
         set drivers {}
@@ -47,4 +47,31 @@ foreach corner {slow fast} {
     puts [format "gate_report: SRAMs %.1f to %.1f ps ahead of their driving flops at %s" \
         [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $corner]
 }
+
+# Paths that the lead serves: read data out of each SRAM at SS, and its
+# inputs at SS (setup) and FF (hold)
+proc worst_slack {args} {
+    set paths [find_timing_paths {*}$args -group_path_count 1]
+    if {![llength $paths]} { return {} }
+    return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+puts $out [join {sram read_setup_slow_ps input_setup_slow_ps input_hold_fast_ps} \t]
+set worst [dict create read {} setup {} hold {}]
+foreach inst [macro_instances] {
+    if {[info exists block_masters] && [[$inst getMaster] getName] in $block_masters} continue
+    set name [$inst getName]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set figures [dict create \
+        read [worst_slack -from [get_pins $name/$macro_clock_pin] -path_delay max -scene slow] \
+        setup [worst_slack -to $inputs -path_delay max -scene slow] \
+        hold [worst_slack -to $inputs -path_delay min -scene fast]]
+    dict for {key slack} $figures {
+        if {$slack eq ""} { error "gate_report: $name has no $key path" }
+        if {[dict get $worst $key] eq "" || $slack < [dict get $worst $key]} { dict set worst $key $slack }
+    }
+    puts $out [join [list $name {*}[lmap key {read setup hold} { format %.1f [dict get $figures $key] }]] \t]
+}
+puts [format "gate_report: SRAM read data setup %.1f ps at slow, inputs setup %.1f ps at slow and hold %.1f ps at fast (worst)" \
+    [dict get $worst read] [dict get $worst setup] [dict get $worst hold]]
 close $out

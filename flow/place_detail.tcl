@@ -1,7 +1,7 @@
 # Detailed placement
 
 source flow/common.tcl
-load_stage place_repair
+load_stage spares
 
 # Move each SRAM's clock gate beside the SRAM's clock pin
 # The placer leaves a gate near its enable logic, up to 100 um from the pin,

@@ -19,6 +19,7 @@ TOP_SCRIPT_scan_swap := flow/scan_swap.tcl
 TOP_SCRIPT_place_global := flow/tagus_prm/place_global.tcl
 TOP_SCRIPT_scan_stitch := flow/tagus_prm/scan_stitch.tcl
 TOP_SCRIPT_place_repair := flow/place_repair.tcl
+TOP_SCRIPT_spares := flow/spares.tcl
 TOP_SCRIPT_place_detail := flow/place_detail.tcl
 TOP_SCRIPT_cts := flow/tagus_prm/cts.tcl
 TOP_SCRIPT_route_global := flow/route_global.tcl
@@ -63,7 +64,7 @@ $(TOP_BUILD)/stamps/$(2).hash: $(TOP_BUILD)/layout/$(1).odb $(TOP_SCRIPT_$(2)) $
 endef
 
 TOP_LAYOUT_PAIRS := floorplan:pdn pdn:scan_swap scan_swap:place_global place_global:scan_stitch \
-    scan_stitch:place_repair place_repair:place_detail
+    scan_stitch:place_repair place_repair:spares spares:place_detail
 $(foreach pair,$(TOP_LAYOUT_PAIRS),$(eval $(call top_stage_rule,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 # Stages after placement read every corner's views of the partition

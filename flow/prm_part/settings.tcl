@@ -76,6 +76,21 @@ set scan_band 10.0
 # Placement
 set place_density 0.60
 
+# Spare cells, in um. Every group holds the same cells, and groups cover the
+# logic so that no logic cell stands farther than the reach from one.
+set spare_prefix spare_
+set spare_cells {INVx2_ASAP7_75t_L 2 NAND2x2_ASAP7_75t_L 2 NOR2x2_ASAP7_75t_L 2 NAND3x2_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AO22x2_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_R 2}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_flop_clock tie
+set spare_reach 24.0
+set spare_legal_margin 6.0
+set spare_clearance 0.5
+set spare_bin_density 0.6
+set spare_regions {logic}
+set spare_region_logic {0 0 136.2 239.5}
+set spare_groups_logic 24
+set spare_keepouts {}
+
 # Clock tree, in ps and um. LVT buffers and wide leaf clusters keep the tree
 # to four or five levels, inside the 250 ps insertion budget at SS.
 set clock_wire_layer M5
@@ -88,7 +103,7 @@ set clock_cluster_size 48
 # clock delay that the tree builder balances. The plan asks for 30 to 60 ps,
 # but beyond 30 ps the builder delays the whole tree past its 250 ps budget.
 set macro_clock_pin clk
-set macro_clock_lead 30
+set macro_clock_lead 0
 
 # Timing repair after the tree, in ps
 set repair_corners {slow fast}

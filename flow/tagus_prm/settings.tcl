@@ -51,6 +51,29 @@ set scan_band 10.0
 # Placement
 set place_density 0.60
 
+# Spare cells, in um. Regions are boxes west to east: the AXI4-Lite logic at
+# the south-west corner, the west strip, the centre and column channels, and
+# the descriptor column with the result strip. The keep-out is the centre
+# channel's mouth.
+set spare_prefix spare_
+set spare_cells {INVx2_ASAP7_75t_L 2 NAND2x2_ASAP7_75t_L 2 NOR2x2_ASAP7_75t_L 2 NAND3x2_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AO22x2_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_R 2}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_flop_clock tie
+set spare_reach 24.0
+set spare_legal_margin 6.0
+set spare_clearance 0.5
+set spare_bin_density 0.6
+set spare_regions {axi west channel result}
+set spare_region_axi {0 0 28.032 30.0}
+set spare_region_west {0 30.0 28.032 497.34}
+set spare_region_channel {28.032 242.67 312.408 254.67 164.232 0 176.208 242.67 164.232 254.67 176.208 497.34}
+set spare_region_result {312.408 0 351.648 497.34}
+set spare_groups_axi 2
+set spare_groups_west 16
+set spare_groups_channel 18
+set spare_groups_result 10
+set spare_keepouts {22.0 240.67 40.0 256.67}
+
 # Power for the drop estimate, in mW
 # Each partition counts ten plane macros at 3 mW and an allowance of 10 mW
 # for its cells, until its own power run gives the figure.
