@@ -4,9 +4,9 @@ CI_OUT := $(BUILD)/ci
 CI_LOGS := $(CI_OUT)/logs
 CI_START := $(shell date +%s)
 
-# The partition is laid out through global placement and the scan stitch,
-# which orders the chains by that placement
-CI_PLACED := $(BUILD)/prm_part/layout/scan_stitch
+# The partition is laid out through detailed placement, which legalizes the
+# spare cells with the design
+CI_PLACED := $(BUILD)/prm_part/layout/place_detail
 CI_ESTIMATE := $(CI_OUT)/prm_part
 CI_VIEWS := $(CI_ESTIMATE)/views
 
@@ -21,6 +21,8 @@ test-unit:
 	bash tests/unit/run_top.sh
 	bash tests/unit/run_sram_clock.sh
 	bash tests/unit/run_sram_clock.sh bad
+	DESC_PORTS_SIMULATOR='$(SIM_RTL_CMD)' bash tests/unit/run_desc_ports.sh
+	DESC_PORTS_SIMULATOR='$(SIM_RTL_CMD)' bash tests/unit/run_desc_ports.sh bad
 
 # Run the bench with its assertions in the four-state simulator
 # Sign-off's bench runs leave the assertions out, and they run here instead.
@@ -36,17 +38,17 @@ function-tagus_prm:
 function-prm_part:
 	signoff run signoff/prm_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/prm_part.function
 
-# Lay out the partition through the scan stitch
+# Lay out the partition through detailed placement
 stitch-prm_part: $(CI_PLACED).odb
 
-# Hold the stitched partition to the floorplan and scan targets
+# Hold the placed partition to the floorplan, scan and spare targets
 check-stitch-prm_part: $(CI_PLACED).odb
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_floorplan.py \
 	    --floorplan $(BUILD)/prm_part/layout/floorplan.def $(CI_PLACED).def
 
-# Prove the stitched netlist equal to the RTL
+# Prove the placed netlist equal to the RTL
 $(CI_OUT)/prm_part.equiv/passed: $(CI_PLACED).odb $(RTL_prm_part) tools/tools.mk
-	@echo "equivalence: prm_part, stitched"
+	@echo "equivalence: prm_part, placed"
 	$(call eq_run,prm_part,$(CI_PLACED).v,$(CI_OUT)/prm_part.equiv)
 	@touch $@
 
@@ -56,14 +58,14 @@ equiv-stitch-prm_part: $(CI_OUT)/prm_part.equiv/passed
 early-prm_part: $(CI_PLACED).odb
 	signoff run signoff/prm_part.toml --early $(CI_PLACED).def --out $(CI_OUT)/prm_part.early
 
-# Estimate the partition's views from the stitched placement
+# Estimate the partition's views from the placement
 # The early checks judge constraints, not slack, so the routed partition is
 # not needed. Its views have the same pins and arcs as these.
 $(CI_VIEWS)/.done: $(CI_PLACED).odb flow/write_views.tcl flow/corners.tcl
 	@mkdir -p $(CI_ESTIMATE)/layout $(CI_ESTIMATE)/logs
 	@ln -sf $(abspath $(CI_PLACED).odb) $(CI_ESTIMATE)/layout/final.odb
 	@set -e; for corner in slow typical fast; do \
-	    echo "views: prm_part $$corner, estimated from the stitched placement"; \
+	    echo "views: prm_part $$corner, estimated from the placement"; \
 	    VIEW_CORNER=$$corner $(call pnr_run_in,prm_part,flow/write_views.tcl,$(CI_ESTIMATE)); \
 	    mv $(CI_ESTIMATE)/logs/write_views.log $(CI_ESTIMATE)/logs/write_views.$$corner.log; \
 	done

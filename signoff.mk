@@ -71,6 +71,7 @@ SIGNOFF_STEPS := \
     "$(MAKE) --no-print-directory xprop-tagus_prm" \
     "$(MAKE) --no-print-directory flat-timing" \
     "$(MAKE) --no-print-directory check-prm_part" \
+    "$(MAKE) --no-print-directory check-spares" \
     "$(PYTHON) checks/check_slvt.py $(BUILD)/prm_part/layout/final.def" \
     "$(PYTHON) checks/check_slvt.py $(BUILD)/prm_part/layout/final.v" \
     "$(PYTHON) checks/check_slvt.py $(BUILD)/tagus_prm/layout/final.def" \

@@ -1,17 +1,32 @@
 #!/usr/bin/env python3
-# Floorplan and scan targets
+# Floorplan, scan and spare cell targets
 
 import argparse
+import bisect
+import gzip
 import os
 import re
 import sys
 from pathlib import Path
 
+WIRING_PREFIXES = ("TAPCELL", "BUF", "HB", "TIE", "ICG", "FILLER", "DECAP")
 ORIENT_MIRRORED_Y = {"FN": "MY", "N": "R0", "S": "R180", "FS": "MX"}
+
+# Flow stages that come before the spares stage
+STAGES_BEFORE_SPARES = ("floorplan", "pdn", "scan_swap", "place_global", "scan_stitch", "place_repair")
+
+
+class InputError(Exception):
+    pass
+
+
+class Settings(dict):
+    def __missing__(self, key):
+        raise InputError(f"settings have no {key}")
 
 
 def read_settings(path):
-    settings = {}
+    settings = Settings()
     for line in Path(path).read_text().splitlines():
         match = re.match(r"^set (\w+) (.+)$", line.strip())
         if match:
@@ -27,13 +42,14 @@ def read_lef(paths):
     for path in paths:
         name = None
         pin = None
+        shapes = False
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"class": "", "size": (0.0, 0.0), "pin_x": []}
+                masters[name] = {"class": "", "size": (0.0, 0.0), "pin_x": [], "pins": {}, "clocks": set()}
             elif name is None:
                 continue
             elif words[0] == "CLASS" and not masters[name]["class"]:
@@ -42,9 +58,15 @@ def read_lef(paths):
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
+                shapes = True
+            elif words[0] == "DIRECTION" and pin:
+                masters[name]["pins"][pin] = words[1]
             elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
-                pin = None
-            elif words[0] == "RECT" and pin:
+                masters[name]["pins"].pop(pin, None)
+                shapes = False
+            elif words[0] == "USE" and pin and words[1] == "CLOCK":
+                masters[name]["clocks"].add(pin)
+            elif words[0] == "RECT" and pin and shapes:
                 masters[name]["pin_x"].extend([float(words[1]), float(words[3])])
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
@@ -53,60 +75,132 @@ def read_lef(paths):
     return masters
 
 
+def read_flops(paths):
+    flops = set()
+    for path in paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        cell = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                elif cell and re.match(r"\s*ff\s*\(", line):
+                    flops.add(cell)
+    return flops
+
+
+def section_of(text, name, required=False):
+    match = re.search(rf"^\s*{name} (\d+) ;(.*?)^\s*END {name}", text, re.S | re.M)
+    if not match:
+        if required:
+            raise InputError(f"no {name} section")
+        return 0, ""
+    return int(match.group(1)), match.group(2)
+
+
+def scaled(values, units):
+    return tuple(int(value) / units for value in values)
+
+
 def read_def(path):
     text = Path(path).read_text()
-    design = {"units": 1000, "components": {}, "pins": {}, "nets": {}, "blockages": [], "special_layers": set()}
-    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "special_layers": set(),
+              "regions": {}, "groups": {}}
+    design_line = re.search(r"^\s*DESIGN (\S+) ;", text, re.M)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-    design["die"] = tuple(int(value) / design["units"] for value in die.groups())
+    if not (design_line and units and die):
+        raise InputError("no DESIGN, UNITS or DIEAREA line")
+    if not re.search(r"^\s*END DESIGN", text, re.M):
+        raise InputError("no END DESIGN line, so the file is cut short")
+    design["name"] = design_line.group(1)
+    design["units"] = units = int(units.group(1))
+    design["die"] = scaled(die.groups(), units)
 
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    count, section = section_of(text, "COMPONENTS", required=True)
     for entry in section.split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
         if not match:
             continue
         name, master, rest = match.groups()
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
-        halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", rest)
+        halo = re.search(r"\+ HALO (?:SOFT )?(\d+) (\d+) (\d+) (\d+)", rest)
         design["components"][name] = {
             "master": master,
-            "place": (int(place.group(2)) / design["units"], int(place.group(3)) / design["units"], place.group(4)) if place else None,
-            "halo": tuple(int(value) / design["units"] for value in halo.groups()) if halo else None,
+            "place": (int(place.group(2)) / units, int(place.group(3)) / units, place.group(4)) if place else None,
+            "halo": scaled(halo.groups(), units) if halo else None,
         }
+    if len(design["components"]) != count:
+        raise InputError(f"COMPONENTS {count} but {len(design['components'])} read")
 
-    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
-    for entry in (section.group(1).split(";") if section else []):
+    count, section = section_of(text, "PINS")
+    for entry in section.split(";"):
         match = re.search(r"-\s+(\S+)\s+\+ NET (\S+)(.*)", entry, re.S)
         if not match:
             continue
         name, net, rest = match.groups()
         use = re.search(r"\+ USE (\S+)", rest)
+        direction = re.search(r"\+ DIRECTION (\S+)", rest)
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", rest)
         design["pins"][name] = {
             "net": net,
             "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else "INPUT",
             "layer": layer.group(1) if layer else None,
-            "shape": tuple(int(value) / design["units"] for value in layer.groups()[1:]) if layer else None,
-            "place": (int(place.group(1)) / design["units"], int(place.group(2)) / design["units"]) if place else None,
+            "shape": scaled(layer.groups()[1:], units) if layer else None,
+            "place": (int(place.group(1)) / units, int(place.group(2)) / units) if place else None,
         }
+    if len(design["pins"]) != count:
+        raise InputError(f"PINS {count} but {len(design['pins'])} read")
 
-    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
-    for entry in (section.group(1).split(";") if section else []):
-        rect = re.search(r"PLACEMENT.*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry, re.S)
-        if rect:
-            design["blockages"].append(tuple(int(value) / design["units"] for value in rect.groups()))
+    # Placement blockages, partial ones too, with every rectangle
+    _, section = section_of(text, "BLOCKAGES")
+    for entry in section.split(";"):
+        if re.search(r"^\s*-\s+PLACEMENT", entry, re.M):
+            for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
+                design["blockages"].append(scaled(rect, units))
 
-    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
-    if section:
-        design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+|V\d+)", section.group(1)))
+    _, section = section_of(text, "SPECIALNETS")
+    design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+|V\d+)", section))
 
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
-    for entry in (section.group(1).split(";\n") if section else []):
+    # Pins stand ahead of the first option, so routes are never read as pins
+    count, section = section_of(text, "NETS")
+    for entry in section.split(";\n"):
         match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
         if match:
-            pins = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
-            design["nets"][match.group(1)] = pins
+            connections = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0]
+            design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", connections)
+    if len(design["nets"]) != count:
+        raise InputError(f"NETS {count} but {len(design['nets'])} read")
+    strangers = sorted({instance for pins in design["nets"].values() for instance, _ in pins
+                        if instance != "PIN" and instance not in design["components"]})
+    if strangers:
+        raise InputError(f"nets name {len(strangers)} instances that are no components, such as {strangers[:3]}")
+
+    count, section = section_of(text, "REGIONS")
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if match:
+            rects = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(2))
+            kind = re.search(r"\+ TYPE (\S+)", match.group(2))
+            design["regions"][match.group(1)] = {
+                "boxes": [scaled(rect, units) for rect in rects],
+                "type": kind.group(1) if kind else "FENCE",
+            }
+    if len(design["regions"]) != count:
+        raise InputError(f"REGIONS {count} but {len(design['regions'])} read")
+
+    count, section = section_of(text, "GROUPS")
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if match:
+            members, _, options = match.group(2).partition("+")
+            region = re.search(r"REGION (\S+)", "+" + options)
+            design["groups"][match.group(1)] = {"members": members.split(), "region": region.group(1) if region else None}
+    if len(design["groups"]) != count:
+        raise InputError(f"GROUPS {count} but {len(design['groups'])} read")
     return design
 
 
@@ -121,6 +215,9 @@ class Report:
             self.failures += 1
         return passed
 
+    def note(self, message):
+        print(f"check_floorplan: {message}")
+
 
 def core_of(design, settings):
     margin = float(settings["core_margin"])
@@ -129,9 +226,36 @@ def core_of(design, settings):
 
 
 def instance_box(component, masters):
-    x, y, _ = component["place"]
+    x, y, orient = component["place"]
     width, height = masters[component["master"]]["size"]
+    if orient in ("E", "W", "FE", "FW", "R90", "R270"):
+        width, height = height, width
     return (x, y, x + width, y + height)
+
+
+def centre_of(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def overlaps(box, other):
+    tolerance = 1e-6
+    return box[0] < other[2] - tolerance and box[2] > other[0] + tolerance \
+        and box[1] < other[3] - tolerance and box[3] > other[1] + tolerance
+
+
+def listed(value):
+    return value.split() if isinstance(value, str) else value
+
+
+def boxes_of(values):
+    numbers = [float(value) for value in listed(values)]
+    if len(numbers) % 4:
+        raise InputError(f"box list {values} is not a multiple of four numbers")
+    return [tuple(numbers[index:index + 4]) for index in range(0, len(numbers), 4)]
+
+
+def is_macro(master):
+    return master["class"].startswith("BLOCK") or master["class"].startswith("RING") or master["class"].startswith("PAD")
 
 
 def check_utilization(report, design, masters, settings):
@@ -239,8 +363,12 @@ def check_chains(report, design, masters, settings):
         for instance, pin in pins:
             net_of_pin[(instance, pin)] = net
         loads[net] = pins
-    flops = [name for name, component in components.items() if component["master"].startswith("SDFH")]
+    prefix = settings.get("spare_prefix")
+    scan_flops = [name for name, component in components.items() if component["master"].startswith("SDFH")]
+    flops = [name for name in scan_flops if not (prefix and name.startswith(prefix))]
+    report.note(f"{len(scan_flops) - len(flops)} spare flops left out of the scan flops")
     chains = int(settings["scan_chains"])
+    first = int(settings.get("scan_first_chain", 0))
     lengths = []
     seen = set()
     buffering = re.compile(r"(BUF|HB|INV)")
@@ -264,7 +392,7 @@ def check_chains(report, design, masters, settings):
                         queue.append(following)
         return found
 
-    for chain in range(chains):
+    for chain in range(first, first + chains):
         net = net_of_pin.get(("PIN", f"scan_in[{chain}]"))
         length = 0
         ended = False
@@ -280,36 +408,345 @@ def check_chains(report, design, masters, settings):
             net = net_of_pin.get((following[0], "QN"))
         report.check(ended, f"chain {chain}: scan_in[{chain}] -> scan_out[{chain}] through {length} flops")
         lengths.append(length)
-    report.check(len(seen) == len(flops), f"{len(seen)} of {len(flops)} scan flops in a chain")
+    spares_met = sorted(seen - set(flops))
+    report.check(not spares_met, f"no spare flop on a chain ({len(spares_met)} on one, such as {spares_met[:3]})")
+    report.check(len(seen & set(flops)) == len(flops), f"{len(seen & set(flops))} of {len(flops)} scan flops in a chain")
     if lengths:
         report.check(max(lengths) - min(lengths) <= 1, f"chain lengths {lengths} balanced")
+
+
+# Nearest point by Manhattan distance, searched outward in x order
+class Nearest:
+    def __init__(self, points):
+        self.points = sorted(points)
+        self.xs = [point[0] for point in self.points]
+
+    def distance(self, x, y):
+        best = float("inf")
+        right = bisect.bisect_left(self.xs, x)
+        left = right - 1
+        while left >= 0 or right < len(self.points):
+            if left >= 0:
+                dx = x - self.xs[left]
+                if dx >= best:
+                    left = -1
+                else:
+                    best = min(best, dx + abs(y - self.points[left][1]))
+                    left -= 1
+            if right < len(self.points):
+                dx = self.xs[right] - x
+                if dx >= best:
+                    right = len(self.points)
+                else:
+                    best = min(best, dx + abs(y - self.points[right][1]))
+                    right += 1
+        return best
+
+
+def check_spares(report, design, masters, flop_masters, settings):
+    components = design["components"]
+    prefix = settings["spare_prefix"]
+    regions = listed(settings["spare_regions"])
+    region_boxes = {region: boxes_of(settings[f"spare_region_{region}"]) for region in regions}
+    minimum = {region: int(settings[f"spare_groups_{region}"]) for region in regions}
+    pairs = listed(settings["spare_cells"])
+    mix = {pairs[index]: int(pairs[index + 1]) for index in range(0, len(pairs), 2)}
+    tie_master = settings["spare_tie"]
+    reach = float(settings["spare_reach"])
+
+    spares = {name: component for name, component in components.items() if name.startswith(prefix)}
+    if not spares:
+        report.check(sum(minimum.values()) == 0,
+                     f"spare cells present (none named {prefix}*, and the settings ask for {sum(minimum.values())} groups)")
+        return
+    unplaced = sorted(name for name, component in spares.items() if component["place"] is None)
+    if not report.check(not unplaced, f"{len(spares)} spare cells placed ({len(unplaced)} not, such as {unplaced[:3]})"):
+        return
+
+    def region_of(point):
+        for region in regions:
+            for x0, y0, x1, y1 in region_boxes[region]:
+                if x0 <= point[0] < x1 and y0 <= point[1] < y1:
+                    return region
+        return None
+
+    # Group each spare by its name
+    pattern = re.compile(rf"^{re.escape(prefix)}({'|'.join(sorted(map(re.escape, regions), key=len, reverse=True))})_(\d+)_(.+)$")
+    groups = {}
+    misnamed = []
+    for name in spares:
+        match = pattern.match(name)
+        if match:
+            groups.setdefault(f"{prefix}{match.group(1)}_{match.group(2)}", []).append(name)
+        else:
+            misnamed.append(name)
+    report.check(not misnamed, f"spare names give a region and group ({len(misnamed)} do not, such as {sorted(misnamed)[:3]})")
+    wanted = dict(mix)
+    wanted[tie_master] = wanted.get(tie_master, 0) + 1
+    incomplete = []
+    for group, names in sorted(groups.items()):
+        held = {}
+        for name in names:
+            held[components[name]["master"]] = held.get(components[name]["master"], 0) + 1
+        short = [f"{master} {held.get(master, 0)}/{count}" for master, count in wanted.items() if held.get(master, 0) < count]
+        if short:
+            incomplete.append(f"{group} ({', '.join(short)})")
+    report.check(not incomplete, f"{len(groups)} spare groups complete ({len(incomplete)} not, such as {incomplete[:2]})")
+
+    # Count each type per region by the cell's centre
+    centres = {name: centre_of(instance_box(component, masters)) for name, component in spares.items()}
+    counts = {}
+    outside = []
+    for name, centre in centres.items():
+        region = region_of(centre)
+        if region is None:
+            outside.append(name)
+            continue
+        key = (components[name]["master"], region)
+        counts[key] = counts.get(key, 0) + 1
+    report.check(not outside, f"every spare in a spare region ({len(outside)} outside, such as {sorted(outside)[:3]})")
+    short = []
+    for region in regions:
+        for master, count in wanted.items():
+            need = minimum[region] * (1 if master == tie_master else count)
+            if counts.get((master, region), 0) < need:
+                short.append(f"{region} {master} {counts.get((master, region), 0)}/{need}")
+    report.check(not short, f"every region holds its groups' cells ({len(short)} short, such as {short[:3]})")
+
+    # Connections of every pin, and each net's drivers
+    net_of_pin = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            net_of_pin[(instance, pin)] = net
+
+    def direction(instance, pin):
+        if instance == "PIN":
+            port = design["pins"].get(pin)
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(port["direction"], "INOUT") if port else "INOUT"
+        return masters[components[instance]["master"]]["pins"].get(pin, "INOUT")
+
+    def drivers(net):
+        return [(instance, pin) for instance, pin in design["nets"][net] if direction(instance, pin) != "INPUT"]
+
+    def is_tie(instance):
+        return instance in spares and masters[components[instance]["master"]]["class"] in ("CORE TIEHIGH", "CORE TIELOW")
+
+    def is_flop(instance):
+        return instance != "PIN" and components[instance]["master"] in flop_masters
+
+    # With the flop clock set to tie, a spare flop's clock pin is tied like
+    # its other inputs, and a fix hangs it on the nearest clock leaf
+    clock_mode = settings.get("spare_flop_clock", "tree")
+    if clock_mode not in ("tie", "tree"):
+        raise ValueError(f"spare_flop_clock is {clock_mode}, neither tie nor tree")
+    open_inputs = []
+    untied = []
+    unclocked = []
+    driven_outputs = []
+    tie_loads = []
+    for name in sorted(spares):
+        master = masters[components[name]["master"]]
+        clocked = components[name]["master"] in flop_masters
+        for pin, kind in sorted(master["pins"].items()):
+            net = net_of_pin.get((name, pin))
+            if kind == "INPUT" and net is None:
+                open_inputs.append(f"{name}/{pin}")
+            elif kind == "INPUT" and clocked and pin in master["clocks"] and clock_mode == "tree":
+                tied = any(is_tie(instance) or "TIE" in masters[components[instance]["master"]]["class"]
+                           for instance, _ in drivers(net) if instance != "PIN")
+                functional = [instance for instance, other in design["nets"][net]
+                              if instance not in spares and is_flop(instance)
+                              and other in masters[components[instance]["master"]]["clocks"]]
+                if tied or not functional:
+                    unclocked.append(f"{name}/{pin} on {net}")
+            elif kind == "INPUT":
+                sources = drivers(net)
+                if len(sources) != 1 or not is_tie(sources[0][0]):
+                    untied.append(f"{name}/{pin} on {net}")
+            elif kind == "OUTPUT" and net is not None and is_tie(name):
+                others = [f"{instance}/{other}" for instance, other in design["nets"][net]
+                          if (instance, other) != (name, pin) and instance not in spares]
+                tie_loads.extend(others)
+            elif net is not None and len(design["nets"][net]) > 1:
+                driven_outputs.append(f"{name}/{pin} on {net}")
+    report.check(not open_inputs, f"no spare input open ({len(open_inputs)} open, such as {open_inputs[:3]})")
+    report.check(not untied, f"spare inputs driven by a spare tie cell alone ({len(untied)} not, such as {untied[:3]})")
+    if clock_mode == "tree":
+        report.check(not unclocked, f"spare flop clocks on a clock net of other flops ({len(unclocked)} not, such as {unclocked[:3]})")
+    report.check(not driven_outputs, f"spare outputs open ({len(driven_outputs)} on a net, such as {driven_outputs[:3]})")
+    report.check(not tie_loads, f"spare tie cells feed spares alone ({len(tie_loads)} other loads, such as {tie_loads[:3]})")
+
+    # Scan: a spare flop's inputs other than the clock are tied and its outputs open
+    spare_flops = [name for name in spares if components[name]["master"] in flop_masters]
+    faults = {entry.split("/")[0] for entry in open_inputs + untied + driven_outputs}
+    chained = sorted(name for name in spare_flops if name in faults)
+    report.check(not chained, f"{len(spare_flops)} spare flops off the scan chains, scan input and enable tied, "
+                 f"outputs open ({len(chained)} not, such as {chained[:3]})")
+
+    # Keep-outs, macro halos, placement blockages and fences, by the cell box
+    blocked = [("keep-out", box) for box in boxes_of(settings.get("spare_keepouts", []))]
+    halo = float(settings["macro_halo"])
+    for name, component in components.items():
+        master = masters[component["master"]]
+        if is_macro(master) and component["place"]:
+            x0, y0, x1, y1 = instance_box(component, masters)
+            left, bottom, right, top = component["halo"] or (0, 0, 0, 0)
+            blocked.append((f"halo of {name}", (x0 - max(halo, left), y0 - max(halo, bottom),
+                                                x1 + max(halo, right), y1 + max(halo, top))))
+    blocked += [("placement blockage", box) for box in design["blockages"]]
+    members = {}
+    for group in design["groups"].values():
+        if group["region"]:
+            members.setdefault(group["region"], []).extend(group["members"])
+    fences = []
+    for region, entry in design["regions"].items():
+        if entry["type"] == "GUIDE":
+            continue
+        allowed = re.compile("|".join(re.escape(member).replace(r"\*", ".*") for member in members.get(region, [])) or "(?!)")
+        fences += [(region, allowed, box) for box in entry["boxes"]]
+    intruders = []
+    for name in sorted(spares):
+        box = instance_box(spares[name], masters)
+        for reason, area in blocked:
+            if overlaps(box, area):
+                intruders.append(f"{name} in {reason}")
+        for region, allowed, area in fences:
+            if overlaps(box, area) and not allowed.fullmatch(name):
+                intruders.append(f"{name} in fence {region}")
+    report.check(not intruders, f"no spare in a keep-out, macro halo, placement blockage or foreign fence "
+                 f"({len(intruders)} are, such as {intruders[:3]})")
+
+    # Reach from the centre of each logic cell to the centre of the nearest
+    # spare of each type, the same point the spares stage places groups by
+    logic = []
+    unplaced = []
+    for name, component in components.items():
+        master = masters[component["master"]]
+        if name in spares or is_macro(master) or master["class"] in ("CORE WELLTAP", "CORE SPACER") \
+                or master["class"].startswith("ENDCAP"):
+            continue
+        # Buffers, ties and clock gates carry wires and clocks, and a fix
+        # changes gates and flops, as in the spares stage
+        if component["master"].startswith(WIRING_PREFIXES):
+            continue
+        if component["place"] is None:
+            unplaced.append(name)
+        else:
+            logic.append((name, centre_of(instance_box(component, masters))))
+    report.check(logic and not unplaced, f"{len(logic)} logic cells placed ({len(unplaced)} not, such as {sorted(unplaced)[:3]})")
+    farthest = {}
+    for master in mix:
+        points = [centres[name] for name in spares if components[name]["master"] == master]
+        if not points:
+            farthest[master] = (float("inf"), "no spare of the type")
+            continue
+        nearest = Nearest(points)
+        worst = (0.0, "")
+        for name, (x, y) in logic:
+            distance = nearest.distance(x, y)
+            if distance > worst[0]:
+                worst = (distance, f"{name} at {x:.1f} {y:.1f}")
+        farthest[master] = worst
+    beyond = [master for master, (distance, _) in farthest.items() if distance > reach]
+    for master in beyond:
+        report.note(f"farthest from {master}: {farthest[master][1]}, {farthest[master][0]:.1f} um")
+    if settings.get("_reach_note"):
+        report.note(f"reach reported only: {len(beyond)} types have a logic cell beyond {reach:g} um")
+    else:
+        report.check(not beyond, f"every logic cell within {reach:g} um of a spare of each type ({len(beyond)} types beyond)")
+
+    # Table for the run record
+    width = max(len(master) for master in wanted)
+    header = f"{'type':<{width}}  group" + "".join(f"  {region:>8}" for region in regions) + "     all  farthest um"
+    report.note("spares by type and region")
+    print(f"  {header}")
+    minimum_row = f"{'groups wanted':<{width}}       " + "".join(f"  {minimum[region]:>8}" for region in regions)
+    print(f"  {minimum_row}")
+    for master, count in wanted.items():
+        cells = [counts.get((master, region), 0) for region in regions]
+        distance = f"{farthest[master][0]:11.1f}" if master in farthest else f"{'':>11}"
+        print(f"  {master:<{width}}  {count:>5}" + "".join(f"  {cell:>8}" for cell in cells)
+              + f"  {sum(cells):>6}  {distance}")
+
+
+def choose_settings(args, design):
+    if args.settings:
+        return Path(args.settings)
+    path = Path("flow") / design["name"] / "settings.tcl"
+    if not path.exists():
+        raise InputError(f"no settings for design {design['name']} at {path}; give --settings")
+    return path
+
+
+def read_masters(args, design, settings):
+    platform = Path(args.platform)
+    lefs = [platform / "lef" / name for name in
+            ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef")]
+    lefs += [platform / "lef" / f"{name}.lef" for name in settings.get("macro_masters", [])]
+    lefs += [Path(path) for path in args.lef]
+    masters = read_lef(lefs)
+
+    # Look for macros and partitions that no LEF given so far holds
+    for master in sorted({component["master"] for component in design["components"].values()} - set(masters)):
+        for path in (platform / "lef" / f"{master}.lef", Path("build") / master / "views" / f"{master}.lef"):
+            if path.exists():
+                masters.update(read_lef([path]))
+                break
+    missing = sorted({component["master"] for component in design["components"].values()} - set(masters))
+    if missing:
+        raise InputError(f"no LEF for {missing[:5]}; give --lef")
+    return masters
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed layout")
     parser.add_argument("--floorplan", help="floorplan layout for the utilization; default the placed one")
-    parser.add_argument("--settings", default="flow/prm_part/settings.tcl")
+    parser.add_argument("--settings", help="layout settings; default flow/DESIGN/settings.tcl for the DEF's design")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "build/platform/asap7"))
+    parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a partition's abstract")
+    parser.add_argument("--stage", help="flow stage of the layout; default the DEF's file name")
     parser.add_argument("--no-chains", action="store_true", help="before the chains are stitched")
+    parser.add_argument("--reach-note", action="store_true",
+                        help="report the spares' reach without holding it, for layouts after timing repair")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
-    lefs = [Path(args.platform) / "lef" / name for name in
-            ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef")]
-    lefs += [Path(args.platform) / "lef" / f"{name}.lef" for name in settings["macro_masters"]]
-    masters = read_lef(lefs)
-    design = read_def(args.def_file)
     print(f"check_floorplan: {args.def_file}")
+    try:
+        design = read_def(args.def_file)
+        settings_path = choose_settings(args, design)
+        settings = read_settings(settings_path)
+        settings["_reach_note"] = args.reach_note
+        masters = read_masters(args, design, settings)
+        flop_masters = read_flops(sorted(Path(args.platform).glob("lib/NLDM/asap7sc7p5t_SEQ_*_TT_nldm_*.lib*")))
+        if not flop_masters:
+            raise InputError(f"no flops in the sequential Liberty files under {args.platform}")
+        print(f"check_floorplan: design {design['name']}, settings {settings_path}")
 
-    report = Report()
-    check_utilization(report, read_def(args.floorplan) if args.floorplan else design, masters, settings)
-    check_outline(report, design, settings)
-    check_macros(report, design, masters, settings)
-    check_pins(report, design, settings)
-    check_layers(report, design, settings)
-    if not args.no_chains:
-        check_chains(report, design, masters, settings)
+        report = Report()
+
+        # The partition's floorplan rules; the top holds partitions and has none of them
+        if "block_masters" in settings:
+            report.note("top level: utilization, outline, macro column, pin and layer checks do not apply")
+        else:
+            check_utilization(report, read_def(args.floorplan) if args.floorplan else design, masters, settings)
+            check_outline(report, design, settings)
+            check_macros(report, design, masters, settings)
+            check_pins(report, design, settings)
+            check_layers(report, design, settings)
+        if not args.no_chains:
+            check_chains(report, design, masters, settings)
+
+        stage = args.stage or Path(args.def_file).stem
+        if "spare_prefix" not in settings:
+            report.note("settings give no spare cells: spare checks skipped")
+        elif stage in STAGES_BEFORE_SPARES:
+            report.note(f"stage {stage} comes before the spares: spare checks skipped")
+        else:
+            check_spares(report, design, masters, flop_masters, settings)
+    except (InputError, OSError, ValueError) as error:
+        print(f"check_floorplan: FAIL cannot check {args.def_file}: {error}")
+        sys.exit(2)
 
     print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
     sys.exit(1 if report.failures else 0)
