@@ -191,10 +191,76 @@ stuck-open descriptor gate.
 
 The descriptor store's bench holds ``post_block``, ``post_entry`` and
 ``post_desc`` until the next post, as the scheduler does, because the store
-takes them one cycle after ``post_issue``. The store does not check this at
-its ports, nor that a read and a write never meet in one block in one cycle,
-which only the slot plan rules out. Both are as in earlier releases, and the
-top's bench covers them through the scheduler.
+takes them one cycle after ``post_issue``. What the store needs of the
+scheduler and the block select at its ports is checked on the real top (see
+Descriptor store ports).
+
+Descriptor store ports
+----------------------
+
+A post with ``post_issue`` in cycle *s* is timed by the store itself: the
+edge that closes *s* + 1 takes ``post_block``, ``post_entry`` and
+``post_desc``, and the block's SRAM is enabled for the write in *s* + 5. A
+read enables the SRAM of ``read_block`` in the cycle that ``read_valid`` is
+high. ``tests/unit/prm_desc_store_ports.sv`` is bound into every
+``prm_desc_store`` and asserts, on the store's ports alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What is asserted
+   * - ``post_held``
+     - The three fields in *s* + 1 equal those in *s* and are known. The
+       store reads them only at the edge that closes *s* + 1, so this is all
+       it needs. The scheduler holds them until the next post, but a change
+       between *s* + 2 and the next post would do no harm; the checker counts
+       such changes and does not fail on them.
+   * - ``post_spacing``
+     - No ``post_issue`` in *s* + 1. The store's carry and write stages each
+       hold a post for two cycles, so a post one cycle behind another takes
+       the carry stage before the first post has left it.
+   * - ``read_in_write``
+     - No ``read_valid`` with ``read_block`` equal to the block that the
+       store writes in that cycle, which is the ``post_block`` of *s* + 1 in
+       *s* + 5. The SRAM would take the write's address, and the read would
+       return the wrong word.
+
+The checker models the write time from ``post_issue`` and ``rst_n`` as the
+store does, so a post that a core reset cancels is not counted as a write.
+``bash tests/unit/run_desc_ports.sh`` runs the top's smoke bench
+(``tests/unit/tagus_prm_smoke_tb.sv``) with the checker in the four-state
+simulator (``SIM_RTL_CMD``; ``DESC_PORTS_SIMULATOR=verilator`` builds it in
+Verilator instead, about 20 s a build). It passes only if the bench passes,
+no check fails, and the checker has seen posts, writes and reads. In that run the real scheduler issues 5,252 posts and the store
+serves 4,719 reads; 3,188 reads fall one cycle before the write of their
+block, none in the cycle of a write, and none one cycle after, because the
+post's second slot is empty.
+
+With ``bash tests/unit/run_desc_ports.sh bad`` the script runs the bench on
+three faulty drivers of the store, and passes only if each is refused by the
+check that it breaks. A case that passes, fails only the bench's own checks,
+or cannot be built fails the mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Refused by
+   * - ``tests/cases/prm_scheduler_post_unheld.sv``
+     - The scheduler's post register loads the queue head in every cycle,
+       so it changes in the post's second slot.
+     - ``post_held``
+   * - ``tests/cases/prm_scheduler_post_back_to_back.sv``
+     - The scheduler gives a post one slot, not two.
+     - ``post_spacing`` (and ``post_held``)
+   * - ``tests/cases/prm_block_select_late_read.sv``
+     - The block select registers its winner twice, so the store reads for a
+       lookup in slot *t* in *t* + 6, when it writes a post of slot *t* + 1.
+     - ``read_in_write``
+
+CI runs both modes in ``make test-unit``; each takes a few seconds.
 
 Coverage and mutants
 --------------------
