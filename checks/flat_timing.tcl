@@ -237,13 +237,18 @@ if {$clock_kind eq "ideal"} {
 # Table clock arrivals
 set sinks {}
 set unclocked {}
+set spares_tied {}
 set table [open $prefix.clocks.tsv w]
 puts $table [join {pin level kind clock early_ps late_ps} \t]
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0} {
-        lappend unclocked $name
+        if {[string match spare_* [lindex [split $name /] end-1]]} {
+            lappend spares_tied $name
+        } else {
+            lappend unclocked $name
+        }
         continue
     }
     set clock [lindex $clocks 0]
@@ -257,7 +262,7 @@ foreach pin [all_registers -clock_pins] {
 }
 close $table
 judge clocked [expr {[llength $unclocked] == 0}] \
-    "[dict size $sinks] flop and macro clock pins clocked, [llength $unclocked] without a clock"
+    "[dict size $sinks] flop and macro clock pins clocked, [llength $unclocked] without a clock, [llength $spares_tied] spare flops with tied clocks left out"
 
 # Check insertion and skew
 foreach clock [lsort -unique [lmap entry [dict values $sinks] { lindex $entry 3 }]] {

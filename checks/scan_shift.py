@@ -27,6 +27,8 @@ PRIMITIVE = re.compile(r"^\s*(buf|not|and|or|nand|nor|xor|xnor)\s*\(([^)]*)\)\s*
 FLIP = str.maketrans("01", "10")
 
 
+SPARE_PREFIX = "spare_"
+
 def log(text):
     print(f"scan_shift: {text}", flush=True)
 
@@ -671,12 +673,20 @@ def main():
     # Trace the chains
     chains, used = trace_chains(design, args.scan_in, args.scan_out, boxes)
     problems = check_chain_controls(design, chains, args.scan_enable)
-    scan_flops = [name for name in design.cells if design.is_scan_flop(name)]
+    # Spare flops stand off the chains with every input tied until a fix uses them
+    spare_flops = sorted(name for name in design.cells
+                         if design.is_scan_flop(name) and name.split("/")[-1].startswith(SPARE_PREFIX))
+    spare_chained = [name for name in spare_flops if name in used]
+    scan_flops = [name for name in design.cells if design.is_scan_flop(name) and name not in spare_flops]
     other_flops = sorted(name for name, model in design.cells.items()
                          if "CLK" in model.pins and model.function is None and not design.is_scan_flop(name)
                          and "GCLK" not in model.pins)
     log(f"{len(chains)} chains, {len(scan_flops)} scan flops")
     failed = report_chains(chains)
+    log(f"{len(spare_flops)} spare flops left out, {len(spare_chained)} of them on a chain")
+    if spare_chained:
+        failed = True
+        log(f"FAIL: spare flops on a chain, such as {', '.join(spare_chained[:3])}")
     unchained = [name for name in scan_flops if name not in used]
     if unchained:
         failed = True
