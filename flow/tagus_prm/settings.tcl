@@ -135,7 +135,7 @@ set port_delay_rounds 3
 set route_adjustment 0.25
 
 # ECO on the routed database, in ps
-set eco_setup_margin 5
+set eco_setup_margin 50
 set eco_hold_margin 3
 
 # Fill
