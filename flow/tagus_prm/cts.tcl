@@ -273,6 +273,8 @@ proc chain_at_port {port master count} {
     set bterm [[block] findBTerm [get_full_name $port]]
     set tail [$bterm getNet]
     set loads [$tail getITerms]
+    set held [$tail isDoNotTouch]
+    $tail setDoNotTouch 0
     set box [$bterm getBBox]
     set x [expr {max([$box xMin], [[[block] getCoreArea] xMin])}]
     set y [$box yMin]
@@ -290,6 +292,7 @@ proc chain_at_port {port master count} {
         $load disconnect
         $load connect $previous
     }
+    $tail setDoNotTouch $held
 }
 
 # Size each chain from the slack, then top it up where the estimate fell
