@@ -12,7 +12,10 @@ to E8) took the release 1.2 result reset ECO, with the statement of work, the
 plan and the interface only, before the ECO's sign-off; Q1 is the fault that
 the ECO's first sign-off (run ``signoff-5``) found. A fifth review (G1 to G9)
 took the release 1.3 SRAM clock gates, with the statement of work, the plan
-and the interface only, before the RTL change was laid out. Each row gives the
+and the interface only, before the RTL change was laid out. A sixth review
+(H1 to H10) took the release 1.4 spare cells, with the statement of work and
+the plan only, after the trial builds of run ``spares-1`` and before the
+sign-off of record. Each row gives the
 failing case, its severity, what was changed, and the test or run that
 covers it. A row whose test or run has not been made yet says so.
 
@@ -385,3 +388,100 @@ covers it. A row whose test or run has not been made yet says so.
        updates.
      - The bench on the RTL and on both netlists (sign-off's bench and
        gatesim checks).
+   * - H1
+     - The plan counted M1 as a base layer and the fix layers from M2. A V1
+       via added or removed by a fix also changes its M1 landing pad, and a
+       router M1 wire on a tie net would need a new M1 mask.
+     - high
+     - The plan and the integration notes give M1 to M7 and V1 to V6 (M1 to
+       M6 and V1 to V5 in a partition) as the fix layers, with only V1
+       landing pads changing on M1.
+     - Run ``signoff-8``: every M1 entry in the final layouts is a V1 via
+       (60,194 in the partition, 60,558 at the top), so no M1 wire exists
+       to cut.
+   * - H2
+     - The reach of 24 um assumes one load pin, a short net, an x1 driver
+       and one spare stage. A fix on a 100 um net, on a net with 30 fF of
+       load, or with a NAND2 and an inverter adds 13 to 80 ps more than
+       the 57 ps allowed.
+     - medium
+     - The plan states the assumptions, and the plan and the integration
+       notes say that such a fix must be timed before it is made. The reach
+       is unchanged.
+     - Not covered by a test. Open until a fix is made.
+   * - H3
+     - Hanging a spare flop on the nearest clock leaf can pick a gated
+       leaf, the other clock, or a leaf tens of picoseconds early, and a
+       one-cycle delay then misses hold at FF.
+     - high
+     - The plan and the integration notes pick the leaf by clock, clock
+       gate and arrival, and ask for a hold check at FF with the spare
+       inverters as the only delay cells.
+     - Not covered by a test. Open until a fix that uses a spare flop is
+       made.
+   * - H4
+     - ``except = ["spare*"]`` in a later ``[frozen]`` check would let a
+       fix move, resize or remove any spare, which is a base-layer change.
+     - medium
+     - The plan says that a metal-only release excepts only the spares its
+       fix uses, by name.
+     - The next release's ``[frozen]`` check.
+   * - H5
+     - One tie cell drives 33 pins of its group. A fanout or capacitance
+       limit could fail, and cutting one pin off a tie net that the router
+       chained through pins could float the rest.
+     - medium
+     - No change to the mix. A fix reroutes the tie net, and the floorplan
+       check holds every spare input that the fix does not use on its tie
+       cell.
+     - Run ``signoff-8``: the sign-off command's electrical checks pass at
+       both levels. The floorplan check on the fix's layout.
+   * - H6
+     - Tied spare flop clocks could be reported as unclocked registers or
+       unconstrained endpoints, and CI stopped before the spares stage.
+     - medium
+     - CI now lays the partition out through detailed placement, spares
+       included, and runs the early sign-off checks on it.
+     - Run ``signoff-8``: the clock, constraint and slack checks pass at
+       both levels. CI's early checks on the partition.
+   * - H7
+     - The reach comes from the flat slack and is held only at detailed
+       placement. Cells that repair adds after the tree, on the paths with
+       the least slack, can stand farther.
+     - medium
+     - No change. The plan says so, and the final figure is reported. A
+       trial build of run ``spares-1`` had one ``remap`` cell 35.5 um from
+       a spare at the top; run ``signoff-8`` reads 19.7 um in the partition
+       and 20.7 um at the top on the final layouts.
+     - ``make check-spares`` in run ``signoff-8``. Open.
+   * - H8
+     - A register with a load enable takes both inverters and the AO22 of a
+       group, so the second flop cannot make the same fix. The mix has no
+       TIEHI, AND2, OR2 or drive above x2.
+     - medium
+     - No change in this release. A constant 1 comes from an inverter on
+       the tie net or a doubled input, and a second register fix takes a
+       neighbouring group, at most 18 um further.
+     - Open. Listed in the README.
+   * - H9
+     - Leaving a used spare flop off the chains breaks full scan, and
+       stitching it in changes the chain's order and inversion count.
+     - medium
+     - The plan and the integration notes ask for every used spare flop to
+       be stitched in, with the chain description and the scan shift check
+       updated. Unused spare flops are left out of the chain check by
+       prefix.
+     - The floorplan check in run ``signoff-8`` (spare flops off the
+       chains, every other flop on them). The next fix's scan shift.
+   * - H10
+     - Smaller points: RVT tie and flops beside LVT gates; spare flops not
+       don't-touch; the region minimums not derived; the hold cell share's
+       cell area; spares against the rule that every cell serves the
+       function.
+     - low
+     - The plan derives the minimums from the trial builds, counts the
+       spares in the hold cell share's cell area, and states that spares
+       serve no function until a fix. Vt mixing follows the design's own
+       cells. The flops stay without don't-touch; the floorplan check counts
+       them in every region.
+     - Run ``signoff-8``: sign-off DRC and the floorplan check pass.

@@ -7,16 +7,19 @@ inside it. You place it as a macro, connect its supply straps on M9, and
 balance your clock trees against its insertion delay. The behaviour at its
 ports is given in *Tagus-PRM interface*.
 
-This page describes release 1.3 (run ``signoff-7``, release run
-``release-1.3``). Both levels were laid out afresh for it from the RTL, with
-the floorplans, outlines and pins of release 1.2, and every SRAM clock now
-runs through a clock gate of its own (*Tagus-PRM implementation plan*,
-section "Power"). Its figures come from run ``signoff-7`` unless a table says
-otherwise; outline, pins and scan chain lengths are those of earlier runs,
-which these layouts keep. Where a figure was not measured, the page says so.
-Release 1.2 (commit 1f0391e) was the result reset ECO on release 1.1's
-layout (commit 954f4aa); release 1.3 has the same ports and the same result
-reset behaviour. Release 1.0 (commit 7e587e4) had a wider top of 389.232 x
+This page describes release 1.4 (run ``signoff-8``, release run
+``release-1.4``). Both levels were laid out afresh for it with the RTL,
+floorplans, outlines and pins of release 1.3. Release 1.4 adds groups of
+spare cells to both levels (see "Spare cells"), and the plane SRAMs now
+receive their clock level with the flops that drive them. Its figures come
+from run ``signoff-8`` unless a table says otherwise. Outline and pins are
+those of earlier runs, which these layouts keep. Where a figure was not
+measured, the page says so. Release 1.3 (commit 0f28b45) ran every SRAM
+clock through a clock gate of its own (*Tagus-PRM implementation plan*,
+section "Power"), and release 1.4 keeps those gates. Release 1.2 (commit
+1f0391e) was the result reset ECO on release 1.1's layout (commit 954f4aa).
+Releases 1.3 and 1.4 have the same ports and the same result reset
+behaviour. Release 1.0 (commit 7e587e4) had a wider top of 389.232 x
 497.340 um with the same ports and partition.
 
 Hand-off kit
@@ -210,13 +213,13 @@ Clocks
 
 The table gives the clock arrival at every sink, from the block's clock pin,
 measured flat across both levels by the project's flat timing check
-(``make flat-timing``) on the layouts of run ``signoff-7``. Ranges are the
+(``make flat-timing``) on the layouts of run ``signoff-8``. Ranges are the
 latest arrivals, with the constraints' 5% late derate. The port register rows
 give the mean of early and late arrival at the registers that meet the ports,
 which is the point from which the port budgets below are counted. Balance
 your neighbours' trees against those rows.
 
-.. list-table:: Clock insertion delay (flat timing, run ``signoff-7``)
+.. list-table:: Clock insertion delay (flat timing, run ``signoff-8``)
    :header-rows: 1
 
    * - Clock
@@ -226,51 +229,57 @@ your neighbours' trees against those rows.
      - Cap (ps)
    * - ``clk``
      - 5,788 flops of the top
-     - 411.9 to 442.3
-     - 250.9 to 278.2
+     - 405.9 to 435.5
+     - 243.3 to 267.8
      - 595
    * - ``clk``
      - 5,752 flops in the partitions
-     - 403.6 to 427.1
-     - 250.2 to 265.7
+     - 396.7 to 426.5
+     - 243.9 to 265.4
      - 595
    * - ``clk``
      - 40 plane SRAMs, behind their clock gates
-     - 372.3 to 397.4
-     - 231.4 to 256.1
+     - 399.8 to 422.2
+     - 246.7 to 261.9
      - 595
    * - ``clk``
      - 4 descriptor SRAMs, behind their clock gates
-     - 360.0 to 395.5
-     - 227.8 to 245.4
+     - 356.9 to 375.1
+     - 222.5 to 226.7
      - 595
    * - ``ctl_clk``
      - 125 flops
-     - 439.8 to 441.6
-     - 230.5 to 232.2
+     - 443.4 to 446.0
+     - 231.7 to 234.5
      - 714
    * - ``clk``
-     - 2,057 port registers of the top, mean
-     - 401.7, all within 14.5
-     - 247.0, all within 10.7
+     - 2,058 port registers of the top, mean
+     - 393.7, all within 13.1
+     - 243.7, all within 14.5
      -
    * - ``ctl_clk``
      - 124 port registers, mean
-     - 415.0, all within 0.8
-     - 218.2, all within 0.8
+     - 418.8, all within 1.3
+     - 220.1, all within 1.4
      -
 
-The skew of ``clk`` is 38.8 ps at SS and 28.0 ps at FF over its 11,540 flops,
-and 82.4 ps and 50.4 ps with the SRAMs included. The skew of ``ctl_clk`` is
-1.9 ps and 1.7 ps over its 125 flops. The limit is 100 ps per clock. The
-sign-off of the top alone, which sees each partition through its Liberty
-view, puts the mean arrival at the ``clk`` port registers at 419.4 ps (SS)
-and 260.9 ps (FF), and at the ``ctl_clk`` port registers at 414.4 ps and
-218.0 ps. It reads the latest ``clk`` port register 16.7 ps from that mean
-(its bar is 60 ps). Release 1.2's clock was about 80 ps earlier at SS; the
-clock gates and the tree that balances them moved every sink later by about
-the same amount, so your neighbours' trees must be balanced against these
-figures, not release 1.2's.
+The skew of ``clk`` is 38.8 ps at SS and 24.5 ps at FF over its 11,540 flops,
+and 78.5 ps and 45.3 ps with the SRAMs included. The skew of ``ctl_clk`` is
+2.6 ps and 2.7 ps over its 125 flops. The limit is 100 ps per clock. The 310
+spare flops have their clock pins tied, so they are not counted. The
+sign-off of the top alone in run ``signoff-8``, which sees each partition
+through its Liberty view, puts the mean arrival at the ``clk`` port
+registers at 416.2 ps (SS) and 258.3 ps (FF), and at the ``ctl_clk`` port
+registers at 417.2 ps and 219.4 ps. Its farthest ``clk`` port register is
+14.6 ps from that mean at SS (its bar is 60 ps).
+
+Release 1.4's clock is close to release 1.3's. The mean at the ``clk`` port
+registers is 8.0 ps earlier at SS and 3.3 ps earlier at FF than in run
+``signoff-7`` (401.7 ps and 247.0 ps), and the mean at the ``ctl_clk`` port
+registers is 3.8 ps and 1.9 ps later (415.0 ps and 218.2 ps). Release 1.3
+clocked the plane SRAMs ahead of their drivers, and their range of arrivals
+has moved 25 to 28 ps later at SS and 6 to 15 ps later at FF. Balance your
+neighbours' trees against the figures of release 1.4.
 
 ``ctl_clk`` (2.4 ns) must be divided from ``clk`` (1.2 ns) outside the block,
 with each rising edge of ``ctl_clk`` on every second rising edge of ``clk``,
@@ -279,10 +288,10 @@ times the paths between the two clocks as synchronous, with both clocks
 starting at 0 and no offset between their pins. Any skew between the
 ``clk`` and ``ctl_clk`` pins therefore comes out of the hold slack between
 the two clocks. The flat timing check (``make flat-timing``) reports the
-worst path between the two clocks. On the layouts of run ``signoff-7`` it
+worst path between the two clocks. On the layouts of run ``signoff-8`` it
 gave these margins, in function mode:
 
-.. list-table:: Hold slack between the clocks (flat timing, run ``signoff-7``)
+.. list-table:: Hold slack between the clocks (flat timing, run ``signoff-8``)
    :header-rows: 1
 
    * - Paths
@@ -291,13 +300,13 @@ gave these margins, in function mode:
      - FF
    * - ``clk`` flops to ``ctl_clk`` flops (counters into the register file)
      - ``ctl_clk`` later than ``clk``
-     - 52.5 ps
-     - 52.3 ps
+     - 50.2 ps
+     - 55.2 ps
    * - ``ctl_clk`` flops to ``clk`` flops and ports (register file to
        ``scan_out[8]``)
      - ``ctl_clk`` earlier than ``clk``
-     - 161.8 ps
-     - 44.3 ps
+     - 144.0 ps
+     - 35.5 ps
 
 Keep the skew between the two pins well under these margins. In shift mode
 both clocks run at the same 10 ns period with aligned rising edges.
@@ -413,7 +422,7 @@ balanced (see "Clocks"). In release 1.0 only chain 9 did; release 1.1 keeps
 the flops of one clock net together along each chain, and the register
 file now straddles the two western slices.
 
-.. list-table:: Scan chains (project's scan check on the routed netlists of run ``signoff-7``; the split of chains 8 and 9 by clock is that of run ``signoff-5``)
+.. list-table:: Scan chains (project's scan check on the routed netlists of run ``signoff-8``)
    :header-rows: 1
 
    * - Chains
@@ -425,11 +434,11 @@ file now straddles the two western slices.
      - 719
      - inverted
    * - 8
-     - the top, 1,422 flops on ``clk`` and 55 on ``ctl_clk``
+     - the top, 1,434 flops on ``clk`` and 43 on ``ctl_clk``
      - 1,477
      - inverted
    * - 9
-     - the top, 1,409 flops on ``clk`` and 68 on ``ctl_clk``
+     - the top, 1,397 flops on ``clk`` and 80 on ``ctl_clk``
      - 1,477
      - inverted
    * - 10
@@ -444,9 +453,10 @@ file now straddles the two western slices.
 ``SDFHx1_ASAP7_75t_R`` has only an inverting output, so each flop inverts the
 data it passes on, and a chain of odd length delivers its input inverted. The
 four flops of the two reset synchronizers are in no chain. The scan check
-traced every chain in the routed netlists and shifted data through all 12 in
-simulation, with the lengths and polarities above. No test patterns were
-generated.
+left out the 310 spare flops (102 at the top and 52 in each partition) and
+found none of them on a chain. It traced every chain in the routed netlists
+and shifted data through all 12 in simulation, with the lengths and
+polarities above. No test patterns were generated.
 
 Power
 -----
@@ -457,7 +467,7 @@ sign-off report gives no current figure. They are averages over the workload.
 The IR drop is the sign-off's static drop, with the supplies taken as ideal
 at each level's own pins.
 
-.. list-table:: Power and static IR drop (sign-off reports, run ``signoff-7``)
+.. list-table:: Power and static IR drop (sign-off reports, run ``signoff-8``)
    :header-rows: 1
 
    * - Level
@@ -473,10 +483,10 @@ at each level's own pins.
      - 0.21% (1.46 mV)
      - 1%
    * - ``tagus_prm``, whole block
-     - 210.6 mW
-     - 300.9 mA
+     - 210.8 mW
+     - 301.1 mA
      - 1.02% (7.14 mV)
-     - 0.87% (6.12 mV)
+     - 0.88% (6.13 mV)
      - 2%
    * - partition and top together
      -
@@ -485,17 +495,108 @@ at each level's own pins.
      - 1.08%
      - 3%
 
-Your grid must deliver 300.9 mA on average into the ``VDD`` straps and take
-the same from the ``VSS`` straps. Of the block's 210.6 mW, the four partitions
-take 188.0 mW, the descriptor SRAMs 17.4 mW and the top's own cells 5.1 mW.
-Release 1.3 gates every SRAM clock, so the block takes 43.2 mW less than
-release 1.2 on the same workload, and its supply current varies with the
-traffic more than before: an SRAM whose gate is open draws 2.24 mW more
-than one whose gate is shut. The top counts each partition at partition 0's
-share of the workload, so these figures are an upper bound for it.
+Your grid must deliver 301.1 mA on average into the ``VDD`` straps and take
+the same from the ``VSS`` straps. Of the block's 210.8 mW, the four partitions
+take 188.2 mW, the descriptor SRAMs 17.5 mW and the top's own cells 5.1 mW.
+On the same workload, release 1.4 takes 0.14 mW more than release 1.3
+(210.77 mW against 210.63 mW in run ``signoff-7``), and each partition
+0.03 mW more (47.04 mW against 47.01 mW). Every SRAM clock is gated, as in
+release 1.3, so the supply current varies with the traffic. An SRAM whose
+gate is open draws 2.24 mW more than one whose gate is shut. The top counts
+each partition at partition 0's share of the workload, so these figures are
+an upper bound for it.
 The top's drop is measured from its M9 straps to the partitions' pins and its
 own cells, and the partition's from its M6 pins, so the two add up. Any drop
 in your grid up to the M9 straps is in neither figure.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells in their base layers, so that a small
+logic fix can be made in the metal and via layers alone. Every group has the
+same fourteen cells, and every spare instance and net name starts with
+``spare_``.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+   * - ``NAND2x2_ASAP7_75t_L``
+     - 2
+   * - ``NOR2x2_ASAP7_75t_L``
+     - 2
+   * - ``NAND3x2_ASAP7_75t_L``
+     - 1
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 1
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 1
+   * - ``AO22x2_ASAP7_75t_L``
+     - 1
+   * - ``XOR2x2_ASAP7_75t_L``
+     - 1
+   * - ``SDFHx1_ASAP7_75t_R`` (scan flop, QN output, no reset)
+     - 2
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+
+.. list-table:: Spare groups by region (run ``signoff-8``)
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Groups
+   * - ``prm_part`` (each copy)
+     - the logic column and the south strip
+     - 26
+   * - ``tagus_prm``
+     - AXI4-Lite logic, west of the partitions and below 30 um
+     - 2
+   * - ``tagus_prm``
+     - west strip
+     - 16
+   * - ``tagus_prm``
+     - centre and column channels, less the centre channel's mouth
+     - 21
+   * - ``tagus_prm``
+     - descriptor SRAM column and result strip
+     - 12
+
+That is 26 groups in each partition and 51 at the top, 155 in all (2,170
+cells). Every logic cell of the placed design stands within 24 um of a spare
+of every type, measured between cell centres at detailed placement (17.6 to
+19.7 um in the partition, 18.4 to 20.7 um at the top). Cells that timing
+repair adds after the clock tree can stand farther, although in run
+``signoff-8`` none did: the final layouts read 17.6 to 19.7 um in the
+partition and 18.4 to 20.7 um at the top.
+
+Each group's tie cell drives every input of the group, the spare flops'
+clock pins included, and every spare output is open. The flops are off the
+scan chains. To use a spare in a metal-only fix:
+
+#. Find the nearest group of the cell type you need by the ``spare_`` prefix.
+#. Cut the wires from the group's tie net (``spare_<region>_<NN>_lo``) to the
+   inputs you use, and route the new nets to them and from the spare's
+   output. Leave unused inputs on the tie net.
+#. For a spare flop, also hang its ``CLK`` pin on a leaf net of the clock
+   and clock gate of the flops it exchanges data with, whose arrival is
+   within a few picoseconds of theirs, and check its hold at FF. Stitch it
+   into a chain beside a flop of the same clock through ``SI`` and ``SE``,
+   and update the chain's order and inversion count.
+#. Change only M1 to M7 and V1 to V6 at the top, and M1 to M6 and V1 to V5
+   in a partition. On M1 only the landing pads of V1 vias change. Cells,
+   their places, fill, V0 and everything below, and the power grid on M8
+   and M9 stay as released.
+#. In the release's ``[frozen]`` check, list only the spares you used under
+   ``except``.
+
+A fix with one spare gate on a short net with one load adds up to about
+57 ps at SS to the path it lands on (*Tagus-PRM implementation plan*,
+section "Spare cells"). Long nets, fanout and two-stage fixes add more. Time
+the path before you commit the fix.
 
 Estimates
 ---------
@@ -518,7 +619,7 @@ from a simulation without cell delays.
 Not checked
 -----------
 
-These were not checked in run ``signoff-7``:
+These were not checked in run ``signoff-8``:
 
 - LVS of the block merged with the chip. Within the block, the kit has no LVS
   deck, so the sign-off traced the GDS's metal and vias to the cells' pins and

@@ -248,26 +248,27 @@ budget is split into 300 ps at the top (pin to partition clock pins) and
 domain, measured flat across both levels.
 
 The macro inputs need 50 ps of hold at every corner (the macros have a
-typical view only), so the plan clocked the plane and descriptor macros 30 to
-60 ps ahead of the flops that drive them, with at most one hold cell planned
-per input.
+typical view only), so the plan first clocked the plane and descriptor macros
+30 to 60 ps ahead of the flops that drive them, with at most one hold cell
+planned per input.
 
 At the top this was built. The descriptor macros are taken off the tree before
 it is built and then hung on the register-tree net that clocks them 41 to
 59 ps ahead of their drivers at SS and 26 to 30 ps at FF (run
 ``tagus_prm-route-1``).
 
-In the partition the tree builder's own inside delay of the macro clock pins
-was kept, and it clocks the plane macros only 1 to 10 ps ahead of their
-drivers. The partition's clock pin and the tree's root are at its south edge,
-and each macro's clock pin is at the macro's north corner, up to 237 um from
-the root. Run ``prm_part-cts-lead-1`` hung the macros on buffer chains of two
-to six buffers from the root, and none reached the northern macros before
-the tree's own leaves, which clock their drivers at about 220 ps at SS. A
-lead there needs later flops, and the 250 ps inside a partition leaves no room
-for that. Hold closes without the lead: the partition has hold cells at 0.46%
-of its cell area and +10.3 ps of hold slack at FF, and the top +6.0 ps (run
-``signoff-2``).
+In the partition the plane macros need no lead, and from release 1.4 none
+is built. The lead serves two kinds of path: the read data out of a macro
+into the candidate and update registers, which a lead helps at SS, and the
+macro's address, data and enable inputs, whose hold a lead helps at FF. With
+the macros clocked -7.7 to +6.3 ps from their driving flops at SS and -5.3 to
++8.5 ps at FF, the worst read path still has +552.4 ps of setup slack at SS,
+and hold repair closes the inputs at +19.3 ps at FF with hold cells at 1.38%
+of the partition's cell area (``make report-gates-prm_part``, run
+``signoff-8``). The lead of 30 ps that release 1.3 asked of the tree builder
+gave 15.9 to 37.5 ps at SS and cost insertion delay: the tree reached
+249.3 ps of its 250 ps budget. Without it the tree reaches 221 to 246 ps
+in the trial builds of run ``spares-1``.
 
 Floorplan
 ---------
@@ -691,12 +692,13 @@ opens its gate in the same cycle as its chip enable.
 
 Each gate stands beside its SRAM's clock pin. In the partition the tree
 builder balances the gated branch, and counts the gate's delay and the SRAM's
-inside clock delay, so the plane SRAMs keep their place in the tree; their
-lead of 1 to 10 ps over the flops that drive them must not fall. At the top
+inside clock delay, so the plane SRAMs keep their place in the tree, level with
+the flops that drive them. At the top
 the gate takes the place of the SRAM clock pin at the end of the buffer chain
 that hangs each descriptor SRAM on the register tree. The chain is chosen, as
-in release 1.2, so that the SRAM's clock pin keeps its lead of 41 to 59 ps at
-SS and 26 to 30 ps at FF over its driving flops.
+in release 1.2, so that the SRAM's clock pin keeps a lead over its driving
+flops (41 to 59 ps at SS and 26 to 30 ps at FF in release 1.2, 39.9 to
+56.6 ps and 24.1 to 27.9 ps in run ``signoff-8``).
 
 Gate timing
 ~~~~~~~~~~~
@@ -765,6 +767,268 @@ and its plane words, so an empty partition could answer without its planes,
 but the saving does not reach either figure: partition 0 holds live receives
 throughout the workload, and the top counts every partition at partition 0's
 power.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a
+logic fault found after the base masks are made can be fixed in metal and
+vias alone. The flow adds them. They are not in the RTL, serve no function
+until a fix uses them, and are not counted as size. The hold cell share
+counts them in its cell area.
+
+Group mix
+~~~~~~~~~
+
+Every group holds the same fourteen cells, chosen for the fixes that this
+logic is likely to need: a missed term in a control condition, a wrong
+polarity, a register field that does not load, and a one-cycle delay.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``INVx2``, LVT
+     - 2
+     - an inverted polarity, or a buffer from the pair
+   * - ``NAND2x2``, LVT
+     - 2
+     - an added or removed term in a condition
+   * - ``NOR2x2``, LVT
+     - 2
+     - the same, in the other polarity
+   * - ``NAND3x2``, LVT
+     - 1
+     - a three-term condition
+   * - ``AOI21x1``, LVT
+     - 1
+     - an added term with an enable
+   * - ``OAI21x1``, LVT
+     - 1
+     - the same, in the other polarity
+   * - ``AO22x2``, LVT
+     - 1
+     - a two-way select, as a mux with one of the inverters
+   * - ``XOR2x2``, LVT
+     - 1
+     - a compare bit, or a polarity set by a control
+   * - ``SDFHx1``, RVT
+     - 2
+     - a register bit, or a one-cycle delay
+   * - ``TIELOx1``, RVT
+     - 1
+     - ties every input of the group
+
+The gates are LVT because a fix lands on a path whose slack was spent
+before the fix was known, and an LVT gate at SS is about 20% faster than
+its RVT twin (``NAND2x2``: 12.9 against 15.5 ps intrinsic, 2.59 against
+3.26 ps/fF). Their leakage stays far below the power goals' margins. The
+x2 drive lets a spare drive the wire back to its load (see Reach). The
+flops are RVT like the design's own flops and scan flops like them, so that
+a fix can join one to a chain. The cell names stand in each level's layout
+settings (``spare_cells``, ``spare_tie``). No SLVT cell is used.
+
+Reach
+~~~~~
+
+A fix that puts a spare gate into a net adds a wire from the net's driver to
+the spare and one from the spare back to the load. If every logic cell has a
+group within a distance R (Manhattan), the fix adds at most about 2R of wire,
+R on each side. At SS, with the platform's 0.173 fF/um and 32 ohm/um, an x1
+RVT driver (6.54 ps/fF) and an x2 LVT spare (``NAND2x2``), the fix adds:
+
+- the spare's intrinsic delay, 12.9 ps,
+- the spare driving R of wire and a load pin (1.0 fF) at 2.59 ps/fF,
+- the driver's extra R of wire at 6.54 ps/fF,
+- the two wires' own delay, 0.5 x 32 ohm/um x 0.173 fF/um x R^2 each.
+
+.. list-table:: Delay that a one-gate fix adds at SS
+   :header-rows: 1
+
+   * - R
+     - Added delay
+   * - 18 um
+     - 45.7 ps
+   * - 24 um
+     - 56.6 ps
+   * - 30 um
+     - 67.9 ps
+
+The worst setup slack at SS in release 1.3 is +67.0 ps, on the flat timing of
+both levels (run ``signoff-7``). Keeping 10 ps of it leaves 57 ps for the fix,
+so the reach is 24 um (``spare_reach``). The same figure serves every region,
+because the flat worst path crosses from the partitions into the top's
+channels and strips. The derivation takes one load pin, a net short
+against R, an x1 driver and one spare stage. A fix on a long net, on a net
+with fanout, behind a weaker driver, or with two stages (a NAND2 and an
+inverter for a term of true polarity) adds more, and must be timed before it
+is made, as must any fix on a path with less slack.
+
+Reach is measured from the centre of each logic cell to the centre of the
+nearest spare of each type. Logic cells are every standard cell other than
+buffers, hold cells, tie cells, clock gates, taps and fill: those carry wires
+and clocks, and a fix changes gates and flops. The spares stage covers the
+logic within 18 um, keeping 6 um for legalization and polishing, which moved
+a spare by at most 3 um in the trial builds.
+
+Regions and spread
+~~~~~~~~~~~~~~~~~~
+
+Groups go where the logic is. The stage walks the logic cells from south to
+north and puts a group half the cover north of each cell that no group
+covers, at the nearest spot clear of macro halos, placement blockages and
+keep-outs whose rows are no more than 60% full. Where the rows are fuller, it
+takes denser spots in turn and leaves the room to the legalizer. A region
+below its minimum then gets groups at its logic cells farthest from a group.
+The minimums are the counts of the trial builds less about a fifth, so that
+they hold the spread without adding groups.
+
+.. list-table:: Spare groups per region (run ``signoff-8``)
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Minimum
+     - Groups
+     - Largest distance at placement
+   * - Partition
+     - logic column and south strip (the whole core)
+     - 24
+     - 26
+     - 17.6 to 19.7 um
+   * - Top
+     - AXI4-Lite logic (west of the partitions, below 30 um)
+     - 2
+     - 2
+     - 18.4 to 20.7 um over the whole top
+   * - Top
+     - west strip
+     - 16
+     - 16
+     - 
+   * - Top
+     - centre and column channels
+     - 18
+     - 21
+     - 
+   * - Top
+     - descriptor column and result strip
+     - 10
+     - 12
+     - 
+   * - Top
+     - all
+     - 46
+     - 51
+     - 
+
+The distance is the largest from any logic cell to the nearest spare of one
+type, over the nine types, at detailed placement.
+
+The centre channel's mouth (22 to 40 um east and 240.67 to 256.67 um north
+of the top's origin) is left out. The scheduler's broadcast and every net
+from the west strip leave through it, at 72% of its tracks, and a group there
+would take rows that this logic needs. Cells at the mouth are covered by the
+groups just west of it in the strip and east of it in the channel. The
+partitions' pin faces and the macro halos are left out by their
+blockages.
+
+The share of cell area follows from the reach. One group is 2.30 um2, and the
+spares come to 59.9 um2 in the partition (3.24% of its 1,851.5 um2 of cells
+before them) and 117.5 um2 at the top (3.40% of 3,454.1 um2). Each group can
+take one or two fixes, which is more than a metal-only release is likely to
+need in any one region.
+
+Outlines and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outlines, pins and floorplans are those of release 1.3: the partition
+die is 32,616 um2 (goal at most 32,700) and the top's 174,889 um2 (goal at
+most 175,000). The spares are added after the floorplan, so the
+partition's utilization at the floorplan stays at 54%. At the spares stage
+the partition is at 54.74% without spares and 54.93% with them, and the top
+(partitions counted as macros) at 80.63% and 80.70%.
+
+Tie-offs and flops
+~~~~~~~~~~~~~~~~~~
+
+Each group's ``TIELOx1`` drives every input of the group on one net, and
+every output is left open. A fix frees an input by cutting that pin's wire
+from the tie net and routing the new signal to it. The tie cell keeps the
+rest. The gates and the tie cell are marked don't-touch, so that repair
+neither sizes nor removes them.
+
+The spare flops' clock pins are tied too. The partition's tree reached
+249.3 ps of its 250 ps budget at SS in release 1.3, and a trial with the
+spare flops on the tree read 260.1 ps (run ``spares-1``). Tied flops add no
+insertion delay, skew or clock power. A fix that uses a spare flop hangs its
+clock pin on a leaf net of the clock and gate of the flops that it exchanges
+data with, whose arrival is within a few picoseconds of theirs, and times its
+hold at FF with the spare inverters as the only delay cells. The pin and its
+wire add a few femtofarads to that leaf. The flops have no reset, as no
+ASAP7 scan flop has one, and the design's resets are synchronous, so a fix
+builds the reset term with a spare gate. The spare flops are left off the
+scan chains, because a chain would connect their outputs. The design's scan
+coverage is unchanged, and the spares' own faults are not tested. A fix that
+uses a spare flop stitches it into a chain beside a flop of the same clock,
+through its scan input and enable, and updates the chain's order and
+inversion count for the scan shift check.
+
+Names
+~~~~~
+
+Every spare instance and net starts with ``spare_``: a group is
+``spare_<region>_<NN>``, its cells ``spare_<region>_<NN>_<kind>_<i>`` (for
+example ``spare_west_07_nand2_1``), its tie cell ``spare_<region>_<NN>_tie``
+and its tie net ``spare_<region>_<NN>_lo``. The reports and the floorplan check find
+them by that prefix. The ``[frozen]`` check of a metal-only release lists
+only the spares that its fix uses, by name, under ``except``, and keeps
+every other cell, fill included, in its base layers.
+
+Layers of a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base layers are everything that a cell or its place sets: wells, fins,
+active, gate and gate cut, the trench and local interconnect layers, V0,
+the cells' own M1 shapes, and the fill and decap cells. A metal-only fix may
+change M1 to M7 and V1 to V6 at the top, and M1 to M6 and V1 to V5 in a
+partition, and leaves M8, M9 and the power grid's vias alone. On M1 it
+changes only the landing pads of V1 vias on cell pins, because the router
+draws no M1 wire: every M1 entry in both final layouts of run ``signoff-8``
+is a V1 via (60,194 in the partition, 60,558 at the top). A fix connects a spare by cutting
+the spare's inputs that it uses from the tie net and routing the new nets
+to its pins and from its output.
+
+Where the flow adds them
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage ``spares`` runs after electrical repair and before detailed
+placement, and saves ``spares.odb``. It legalizes and polishes the
+placement first, so that it reads the cells about where detailed placement
+will leave them, then inserts and places the groups by query. Detailed
+placement legalizes them with the design. Groups inside a placement region
+(the partition's candidate region) join its group, because the legalizer
+moves every other cell out of a region.
+
+The other steps see the spares as follows.
+
+- Equivalence: the spares drive nothing, so the proofs of both levels
+  against the RTL, in sign-off and in the project's own proof, drop them.
+- Four-state simulation runs on the RTL, which holds no spares. The scan
+  shift runs on the netlist, and the spares are off its chains.
+- Hold repair and timing: every spare input is constant, so no path starts,
+  ends or passes through a spare.
+- Power and IR drop: the spares leak and never switch.
+- DRC and LVS: the spares are ordinary cells with a routed tie net, and
+  their open outputs are unconnected pins in the layout and the netlist.
+- The floorplan check (``checks/check_floorplan.py``) holds each type's count
+  per region against the minimum, every input on a spare tie cell, every
+  output open, no spare in a keep-out, halo, blockage or foreign region, and
+  the reach. It holds the reach at detailed placement. On the final layouts
+  it reports it, because timing repair after the tree adds and moves cells
+  (``remap*``) that can stand farther from a group.
 
 Release 1.2: result reset ECO
 -----------------------------
