@@ -258,3 +258,23 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 1,819 / 3,424
      - `release-1.3 <release-1.3.rst>`_
+   * - spares-1
+     - both
+     - trial builds of the spares stage: flop clocks, SRAM lead, group placement, keep-out, logic cells
+     - +24.4 to +104.9 (flow)
+     - 0
+     - +4.0 to +13.4 (FF, flow)
+     - none
+     - 0 (router)
+     - 1,845 to 1,893 / 3,423 to 3,631
+     - `spares-1 <spares-1.rst>`_
+   * - signoff-8
+     - both
+     - whole sign-off of record of release 1.4 with spare cells, SIGNOFF PASS at both levels; power 47.04 / 210.77 mW
+     - +115.6 / +88.9 (sign-off), +81.7 (flat)
+     - 0
+     - +11.0 / +4.5 (FF, sign-off), +4.2 (flat)
+     - none
+     - 0 (router), 0 (drc)
+     - 1,893 / 3,529
+     - `signoff-8 <signoff-8.rst>`_

@@ -6,18 +6,18 @@ prm_part,bench_match_rate_mps,166.7
 prm_part,bench_miss_rate_mps,833.3
 prm_part,bench_window_end_ns,9709.8
 prm_part,bench_window_start_ns,2509.8
-prm_part,cell_area_um2,1819.28
+prm_part,cell_area_um2,1892.78
 prm_part,core_area_um2,15071.4
 prm_part,die_area_um2,32615.7
 prm_part,excepted_endpoints,0
 prm_part,exceptions,2
-prm_part,hold_slack_ns,0.008752
+prm_part,hold_slack_ns,0.011029
 prm_part,period_ns,1.2
-prm_part,power_mw,47.0117
-prm_part,setup_slack_ns,0.081799
+prm_part,power_mw,47.0402
+prm_part,setup_slack_ns,0.115629
 prm_part,synth_cells,14185
 prm_part,timed_endpoints,11114
-prm_part,wire_length_um,344239
+prm_part,wire_length_um,344163
 tagus_prm,bench_clear_cycles,64
 tagus_prm,bench_cycles,12201
 tagus_prm,bench_hdr_latency_cycles,9
@@ -25,19 +25,19 @@ tagus_prm,bench_match_rate_mps,166.7
 tagus_prm,bench_miss_rate_mps,833.3
 tagus_prm,bench_window_end_ns,9709.8
 tagus_prm,bench_window_start_ns,2509.8
-tagus_prm,cell_area_um2,3423.69
+tagus_prm,cell_area_um2,3528.77
 tagus_prm,core_area_um2,173059
 tagus_prm,die_area_um2,174889
 tagus_prm,excepted_endpoints,8
 tagus_prm,exceptions,10
-tagus_prm,hold_slack_ns,0.005686
+tagus_prm,hold_slack_ns,0.00453
 tagus_prm,max_delays_ns,13.6
 tagus_prm,period_ns,1.2
-tagus_prm,power_mw,210.633
-tagus_prm,setup_slack_ns,0.104145
-tagus_prm,synth_cells,12307
+tagus_prm,power_mw,210.77
+tagus_prm,setup_slack_ns,0.088931
+tagus_prm,synth_cells,12300
 tagus_prm,timed_endpoints,25940
-tagus_prm,wire_length_um,305562
+tagus_prm,wire_length_um,304320
 tagus_prm_result_reset,bench_clear_cycles,64
 tagus_prm_result_reset,bench_cycles,12201
 tagus_prm_result_reset,bench_hdr_latency_cycles,9
