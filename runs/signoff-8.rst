@@ -204,5 +204,11 @@ when run again after it.
 Release bars
 ------------
 
-The release bars were run after this record was committed, on the same
-layouts, and are added here when they end.
+The release bars ran after this record was committed (commit 5baeb67), on
+the same layouts, each with an out folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS prm_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels     (6 min 26 s)
+   SIGNOFF PASS tagus_prm: 31 passed; not applicable: frozen, antenna, rebuilt            (16 min 28 s)
+   PASS  record       21 of 21 items passed (partition), 22 of 22 (top)
