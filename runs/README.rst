@@ -278,3 +278,13 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 1,893 / 3,529
      - `signoff-8 <signoff-8.rst>`_
+   * - release-1.4
+     - both
+     - fresh clone of 5baeb67: make signoff and the release bars, SIGNOFF PASS at both levels, same GDS as signoff-8
+     - +115.6 / +88.9 (sign-off), +81.7 (flat)
+     - 0
+     - +11.0 / +4.5 (FF, sign-off)
+     - none
+     - 0 (router), 0 (drc)
+     - 1,893 / 3,529
+     - `release-1.4 <release-1.4.rst>`_

@@ -11,7 +11,7 @@ on ASAP7 with RVT and LVT cells only (no SLVT), at 833 MHz.
 
 <img src="runs/images/tagus_prm_spares_signoff_8.png" width="260" alt="tagus_prm with its spare cells in red, release 1.4, run signoff-8">
 
-**Release 1.4** (run of record `signoff-8`, in `runs/signoff-8.rst`) adds
+**Release 1.4 is commit 5baeb67** (run `release-1.4`, recorded in `runs/release-1.4.rst`). It adds
 spare cells to both levels' base layers, so that a logic fix found after the
 base masks are made can be made in the metal and via layers alone. Every
 partition holds 26 groups and the top 51, each of fourteen tied-off cells
@@ -33,8 +33,10 @@ commit 954f4aa (run `release-1.1`) and release 1.0 is commit 7e587e4 (run
 **Status: both levels are signed off.** The sign-off command says SIGNOFF
 PASS on the partition (29 checks) and on the top (30 checks) in run
 `signoff-8`, with both power goals met, and the project's own checks passed
-on the same layouts. The release bars and the release run from a fresh
-clone are recorded in `runs/signoff-8.rst` and `runs/release-1.4.rst`.
+on the same layouts. The release bars pass on the partition (30 checks) and
+on the top (31 checks), in run `signoff-8` and again in run `release-1.4`
+from a fresh clone of 5baeb67, where `make signoff` rebuilt both levels to
+the same GDS with no failed step.
 
 What release 1.4 closed, and what stays open:
 
