@@ -182,7 +182,8 @@ entry is reserved for the next post, so an accepted post never stalls the
 headers behind it. It is low while the core is in reset, during the plane
 clear and a flush, and while the filling block is full and no block is empty.
 It is also low while two accepted posts wait to issue, because each post
-takes two slots. Apart from these cases it is high.
+takes two slots, and from release 1.5 while CONTROL.POST_PAUSE is 1 (section
+"Post pause"). Apart from these cases it is high.
 
 Result interface
 ----------------
@@ -349,7 +350,10 @@ write changes nothing, and such a read returns 0.
      - CONTROL
      - RW
      - [0] FLUSH: a write of 1 with ``axi_wstrb[0]`` set requests a flush.
-       Reads as 0.
+       Reads as 0. [1] POST_PAUSE (added in release 1.5): 1 holds
+       ``post_ready`` low. Written with ``axi_wstrb[0]`` set, reads back as
+       written, reset to 0 by the control reset only. [31:2] are reserved:
+       writes leave them unchanged and they read as 0.
    * - 0x00C
      - SCRATCH
      - RW
@@ -387,6 +391,56 @@ write changes nothing, and such a read returns 0.
      - HITS
      - RO
      - Results taken with ``res_hit`` set.
+
+Post pause
+~~~~~~~~~~
+
+CONTROL.POST_PAUSE was added in release 1.5. While it is 1, ``post_ready``
+is low and no post is accepted. Headers, results, consumes, the plane clear
+and a flush go on as usual. A post that waits keeps ``post_valid`` and its
+fields and is accepted once the pause has ended and ``post_ready`` is high.
+
+A write to CONTROL with ``axi_wstrb[0]`` set takes effect at the ``ctl_clk``
+edge that accepts the last of its address and data, and sets POST_PAUSE to
+``axi_wdata[1]``. That edge is also a ``clk`` edge (edge 0). ``post_ready``
+follows at the next ``clk`` edge: when a pause begins, a post can still be
+accepted at edge 1, ``post_ready`` falls right after edge 1, and it is low at
+edge 2 and after. When a pause ends, ``post_ready`` is still low at edge 1 and
+can rise right after it, so the first post can be accepted at edge 2. It
+rises then only if nothing else holds it low (section "Post interface"). A
+write with ``axi_wstrb[0]`` low leaves POST_PAUSE and FLUSH as they are and
+is answered OKAY. A write of 1 to both FLUSH and POST_PAUSE requests the flush
+and sets the pause at the same edge.
+
+POST_REFUSED keeps its definition, so a paused cycle with ``post_valid`` high
+counts only while STATUS.POST_FULL is 1.
+
+The resets act on POST_PAUSE as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - POST_PAUSE and ``post_ready``
+   * - Core reset alone
+     - POST_PAUSE keeps its value. ``post_ready`` is low during the reset and
+       the plane clear after it, and stays low after the clear while
+       POST_PAUSE is 1. A post presented in the first ``clk`` cycle after the
+       core reset ends is not accepted, and waits until the pause ends.
+   * - Control reset alone
+     - POST_PAUSE is 0 from the first ``ctl_clk`` edge that samples the
+       synchronized control reset asserted (the third ``ctl_clk`` edge after
+       ``ctl_rst_n`` falls), which counts as edge 0 above: ``post_ready`` can
+       rise right after the next ``clk`` edge.
+   * - A write in the first ``ctl_clk`` cycle after the control reset ends
+     - The write is accepted at the edge that ends that cycle and takes
+       effect there, as any other write does, so a write of 1 sets
+       POST_PAUSE.
+
+A pause set during a flush or the plane clear changes neither: ``post_ready``
+is low for both reasons, and stays low when they end until the pause ends. A
+pause cleared during a flush or the plane clear lets ``post_ready`` rise when
+they end, as without a pause.
 
 The counters have 32 bits, wrap around, belong to the core and return to zero
 on a core reset. A live count rises when a post into the block is accepted
