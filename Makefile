@@ -241,4 +241,5 @@ include checks/checks.mk
 include model/model.mk
 include signoff.mk
 include checks/handoff.mk
+include checks/masks.mk
 include tests/mutants/mutants.mk
