@@ -1179,3 +1179,194 @@ the patched RTL, which now runs without taking any x of the RTL as a
 don't-care. The other ``prm_fifo`` queues have depths that are powers of two
 and keep the plain read.
 
+
+Release 1.5: post pause ECO
+---------------------------
+
+Release 1.5 adds CONTROL.POST_PAUSE (*Tagus-PRM interface*, section "Post
+pause") as a metal-only ECO on the routed release 1.4 top, made with the
+spare cells of the base layers. No cell is added, removed, moved or resized,
+and only metal and via masks change. The release 1.4 RTL, bench and scripts
+stay as they are, so that make still rebuilds both release 1.4 layouts. The
+RTL change is ``eco/rtl.patch``, the bench change ``eco/tb.patch`` and
+``eco/regfile_tb.patch``, and make applies them to a copy of the sources in
+``build/eco``. The partition does not change.
+
+RTL change
+~~~~~~~~~~
+
+The register file gains one flop, ``post_pause_q``, reset by the
+synchronized control reset and written with ``axi_wdata[1]`` when a write to
+CONTROL with ``axi_wstrb[0]`` set takes effect (``write_go``). The CONTROL
+read returns it on bit 1. The ingress clears the next state of its post ready
+register while the pause is set::
+
+    post_ready_q <= intake_open & post_room & !post_pause & (post_count_next < 2)
+
+The pause crosses from ``ctl_clk`` to ``clk`` as every register file output
+does: the two clocks are related, each ``ctl_clk`` edge is a ``clk`` edge,
+and the path is timed for one ``clk`` period. The register is read one
+``clk`` edge after it is written, which gives the counts that the interface
+states.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The routed release 1.4 netlist has no net for a CONTROL write or a CONTROL
+read, and its decodes are merged into wider gates. The ECO stage therefore
+finds its taps by function: ``flow/eco_taps.py`` simulates 2,048 random
+patterns through the routed netlist's logic, with the address buses mostly
+inside the register map, computes each wanted function from the registers
+and ports of the release 1.4 register file, and takes the net with the same
+signature whose driver stands nearest to the spare group that loads it. A
+role with no such net stops the stage. The structural cuts are found by
+query too: the D pin of ``rdata_q[1]``, which an inverter drives, the D pin
+of ``post_ready_q``, and the scan input that follows the flop chosen below.
+
+.. list-table:: Tapped nets (run ``eco-1``)
+   :header-rows: 1
+
+   * - Role
+     - Function
+     - Net and driver
+   * - Write strobe
+     - ``write_go``
+     - ``_07146_``, INVx2
+   * - CONTROL address
+     - ``write_control``
+     - ``_07145_``, AND5x1
+   * - Byte lane 0
+     - ``write_strb[0]``
+     - ``_07403_``, AO32x1
+   * - Held data bit 1 and its enable
+     - ``w_data_q[1]``, ``w_held_q & ctl_rst_n_sync``
+     - ``_07412_``, INVx1; ``_07411_``, AND2x4
+   * - Port data bit 1 and its enable
+     - ``axi_wdata[1]``, ``!w_held_q & ctl_rst_n_sync``
+     - ``net4309``, the second hold buffer of the port; ``_07413_``, AND2x2
+   * - Control reset
+     - ``!ctl_rst_n_sync``
+     - ``_05867_``, QN of the synchronizer's second flop
+   * - Read address and handshake
+     - ``axi_arvalid``, ``arready``, ``araddr[11:4] == 0``,
+       ``!(aligned & ctl_rst_n_sync)``, ``araddr[2]``, ``!araddr[3]``
+     - ``net4267`` (hold buffer), ``net3142``, ``_07094_``, ``_07092_``,
+       ``net2973``, ``_07088_``
+   * - Inverse of ``rdata_q[1]``'s next state
+     - structural
+     - ``_07168_``, OA332x1 ahead of the inverter
+   * - Next state of ``post_ready_q``
+     - structural
+     - ``_12714_``, OA211x2
+
+The spare flops have only QN and no reset, so the flop stores POST_PAUSE
+itself (its D is the next state) and every load takes the inverse from QN
+(``eco_pause_n``). The reset is built into the next state, as for every
+register of the register file, whose reset is synchronous:
+``D = ctl_rst_n_sync & (write ? data1 : pause)``. The gates, with ``write``
+the AND of the first three taps:
+
+.. list-table:: Spares used (run ``eco-1``; distance is the farthest cell that the spare joins)
+   :header-rows: 1
+
+   * - Group
+     - Cells and function
+     - Distance
+   * - ``axi_02`` (21.1, 10.1)
+     - NAND3 (``write_n``), INV (``write``), AO22 (data bit 1 and the
+       reset), NOR2 (``!write & pause``), AOI21 (inverse next state), NOR2
+       with the control reset (next state), and the flop ``sdfh_0``
+     - 1.9 to 11.9 um, and 132.4 um from the flop to the post group
+   * - ``axi_01`` (17.6, 23.4)
+     - NAND3, two NOR2 and a NAND2 decode a CONTROL read accepted at this
+       edge; an OAI21 replaces the inverter into ``rdata_q[1]``:
+       ``D = !(( !read_control | pause_n ) & rdata1_next_n)``
+     - 2.9 to 29.2 um
+   * - ``west_13`` (22.8, 140.0)
+     - NAND2 and INV: ``post_ready_q``'s D is the old next state AND
+       ``pause_n``
+     - 3.4 um, and 133.8 um to the flop
+
+The inverter that drove ``rdata_q[1]`` keeps its place and its input, and its
+output is left open. The ECO touches 37 nets of the released top: 14 new
+ones, 17 tapped or cut ones, the three tie nets whose pins are taken, and the
+flop's clock leaf, scan enable branch and scan input.
+
+Timing
+~~~~~~
+
+Every new or lengthened path was estimated before routing from the placed
+cells (wire length, load and the stages above, the placement estimate of the
+ECO stage) and timed again on the routed, extracted database (run
+``eco-1``, ``build/tagus_prm_eco/reports/eco_estimate.paths.rpt`` and
+``eco_paths.rpt``). The estimate and the route agree within 50 ps, and
+every path has margin, so no other spare or tap point was needed:
+
+.. list-table:: New paths, slack in ps (estimate before routing / routed)
+   :header-rows: 1
+
+   * - Path
+     - Setup at SS
+     - Hold at FF
+   * - Write into POST_PAUSE (from ``axi_wdata[1]``)
+     - 645.7 / 646.5
+     - 27.3 / 28.3
+   * - POST_PAUSE to ``post_ready_q`` (``ctl_clk`` to ``clk``, 133 um)
+     - 746.2 / 794.8
+     - 69.6 / 43.9
+   * - Next state of ``post_ready_q``, two stages longer
+     - 110.1 / 142.3
+     - 73.1 / 73.5
+   * - CONTROL read select into ``rdata_q[1]``
+     - 653.6 / 662.1
+     - 11.2 / 13.4
+   * - POST_PAUSE read-back into ``rdata_q[1]``
+     - 2,051.0 / 2,087.0
+     - 86.6 / 72.9
+   * - Chain into the flop / out of it
+     - 2,223.0 / 2,223.2; 2,042.6 / 2,088.3
+     - 28.7 / 28.7; 74.9 / 64.1
+
+The long net from the flop's QN to the post group (133 um, three loads and
+the next scan input) is the one that H2 warned of. It is driven by the x1
+flop and still has 795 ps of setup slack, because the path has a whole
+``clk`` period. The read select paths start at the AXI inputs, whose hold
+is the tightest (11.2 ps estimated), so every address and valid tap is taken
+behind the port's hold buffers where they exist. No path needed a detour.
+
+Clock leaf and scan
+~~~~~~~~~~~~~~~~~~~
+
+The flop takes the control clock leaf ``clknet_leaf_2_ctl_clk``, the leaf of
+the nearest control clock sink (``rdata_q[26]``, 0.8 um). The leaf is not
+gated, its clock is ``ctl_clk`` like every flop the register exchanges data
+with, and the flop's clock arrives at 445.3 ps at SS and 233.6 ps at FF, within
+1 ps of ``rdata_q[1]``, ``rdata_q[26]``, ``rdata_q[27]`` and ``w_data_q[1]``.
+It is stitched into the top chain right after the nearest chain flop on that
+leaf: ``rdata_q[26]`` now feeds the spare's SI, and the spare's QN feeds
+``rdata_q[27]``'s SI. Its SE joins ``rdata_q[26]``'s scan enable branch. The
+chain is one flop longer and its output polarity flips; the integration notes
+give the new figures.
+
+Layers
+~~~~~~
+
+The router routes the changed signal nets on M2 to M5 (``set_net_routing``)
+and the clock leaf on the clock layers, M4 to M7, as the plan's section
+"Layers of a metal-only fix" allows. The GDS layers that may change are
+therefore M1 (only V1 landing pads) to M7 and V1 to V6. Everything below
+them, the cells and their places, fill, taps and the power grid, stays as
+released; the router draws no fill and the stage runs no command that adds,
+sizes or moves a cell. The mask change list compares the two GDS files layer
+by layer.
+
+Checks
+~~~~~~
+
+Sign-off runs on the ECO top with the locked top limits and a ``[frozen]``
+table that starts at the routed release 1.4 top and keeps the base layers,
+ports, pins, pin order and outline, with nothing excepted. Its own goals
+hold the cells added, removed, moved and resized at 0. Equivalence compares
+the routed netlist with the patched RTL, in sign-off and in the project's
+proof, with no don't-care. The scan shift, four-state, flat timing, port
+register, hold cell and spare checks run on the ECO layout.
