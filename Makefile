@@ -239,6 +239,7 @@ include flow/tagus_prm.mk
 include ci.mk
 include checks/checks.mk
 include model/model.mk
+include eco/eco.mk
 include signoff.mk
 include checks/handoff.mk
 include checks/masks.mk

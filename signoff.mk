@@ -45,9 +45,10 @@ define handoff_level
 	$(PYTHON) flow/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) $(2) --run $(HANDOFF_RUN)
 endef
 
-handoff: gds-prm_part views-prm_part gds-tagus_prm views-tagus_prm
+# From release 1.5 the top's kit is the ECO top's
+handoff: gds-prm_part views-prm_part eco-gds views-eco
 	$(call handoff_level,prm_part,,$(BUILD)/prm_part)
-	$(call handoff_level,tagus_prm,--part prm_part,$(BUILD)/tagus_prm)
+	$(call handoff_level,tagus_prm,--part prm_part,$(ECO_BUILD))
 	@ls -l $(HANDOFF)/prm_part $(HANDOFF)/tagus_prm
 
 # Prove each level's routed netlist against the RTL
@@ -62,10 +63,13 @@ equiv-final-tagus_prm: gds-tagus_prm
 SIGNOFF_STEPS := \
     "signoff run signoff/prm_part.toml" \
     "signoff run signoff/tagus_prm.toml" \
+    "signoff run signoff/tagus_prm_eco.toml" \
     "$(MAKE) --no-print-directory handoff-timing" \
     "$(MAKE) --no-print-directory handoff-timing-case" \
     "$(MAKE) --no-print-directory equiv-final-prm_part" \
     "$(MAKE) --no-print-directory equiv-final-tagus_prm" \
+    "$(MAKE) --no-print-directory equiv-final-eco" \
+    "$(MAKE) --no-print-directory check-masks" \
     "$(MAKE) --no-print-directory check-output-path" \
     "$(MAKE) --no-print-directory CHECK_STAGE=final scan-tagus_prm" \
     "$(MAKE) --no-print-directory xprop-tagus_prm" \
@@ -75,7 +79,9 @@ SIGNOFF_STEPS := \
     "$(PYTHON) checks/check_slvt.py $(BUILD)/prm_part/layout/final.def" \
     "$(PYTHON) checks/check_slvt.py $(BUILD)/prm_part/layout/final.v" \
     "$(PYTHON) checks/check_slvt.py $(BUILD)/tagus_prm/layout/final.def" \
-    "$(PYTHON) checks/check_slvt.py $(BUILD)/tagus_prm/layout/final.v"
+    "$(PYTHON) checks/check_slvt.py $(BUILD)/tagus_prm/layout/final.v" \
+    "$(PYTHON) checks/check_slvt.py $(ECO_LAYOUT)/final.def" \
+    "$(PYTHON) checks/check_slvt.py $(ECO_LAYOUT)/final.v"
 
 signoff: handoff
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
