@@ -70,6 +70,10 @@ SIGNOFF_STEPS := \
     "$(MAKE) --no-print-directory equiv-final-tagus_prm" \
     "$(MAKE) --no-print-directory equiv-final-eco" \
     "$(MAKE) --no-print-directory check-masks" \
+    "$(MAKE) --no-print-directory check-eco-def" \
+    "$(MAKE) --no-print-directory checks-eco" \
+    "$(MAKE) --no-print-directory test-checks-eco" \
+    "$(MAKE) --no-print-directory test-check-eco-def" \
     "$(MAKE) --no-print-directory check-output-path" \
     "$(MAKE) --no-print-directory CHECK_STAGE=final scan-tagus_prm" \
     "$(MAKE) --no-print-directory xprop-tagus_prm" \

@@ -355,7 +355,7 @@ def check_layers(report, design, settings):
     report.check(not above and settings["pdn_pin_layer"] == "M6", f"power grid ends on M6 (layers above: {above})")
 
 
-def check_chains(report, design, masters, settings):
+def check_chains(report, design, masters, settings, used=()):
     components = design["components"]
     net_of_pin = {}
     loads = {}
@@ -365,11 +365,15 @@ def check_chains(report, design, masters, settings):
         loads[net] = pins
     prefix = settings.get("spare_prefix")
     scan_flops = [name for name, component in components.items() if component["master"].startswith("SDFH")]
-    flops = [name for name in scan_flops if not (prefix and name.startswith(prefix))]
+    flops = [name for name in scan_flops if not (prefix and name.startswith(prefix)) or name in used]
     report.note(f"{len(scan_flops) - len(flops)} spare flops left out of the scan flops")
+    used_flops = sorted(name for name in used if name in scan_flops)
+    if used_flops:
+        report.note(f"{len(used_flops)} spare flops used by a fix counted as scan flops: {', '.join(used_flops)}")
     chains = int(settings["scan_chains"])
     first = int(settings.get("scan_first_chain", 0))
     lengths = []
+    own_lengths = []
     seen = set()
     buffering = re.compile(r"(BUF|HB|INV)")
 
@@ -395,6 +399,7 @@ def check_chains(report, design, masters, settings):
     for chain in range(first, first + chains):
         net = net_of_pin.get(("PIN", f"scan_in[{chain}]"))
         length = 0
+        members = set()
         ended = False
         while net:
             found = reached(net)
@@ -404,14 +409,24 @@ def check_chains(report, design, masters, settings):
             if not following:
                 break
             seen.add(following[0])
+            members.add(following[0])
             length += 1
             net = net_of_pin.get((following[0], "QN"))
         report.check(ended, f"chain {chain}: scan_in[{chain}] -> scan_out[{chain}] through {length} flops")
         lengths.append(length)
+        own_lengths.append(length - len(members.intersection(used_flops)))
     spares_met = sorted(seen - set(flops))
-    report.check(not spares_met, f"no spare flop on a chain ({len(spares_met)} on one, such as {spares_met[:3]})")
+    report.check(not spares_met, f"no {'unused ' if used_flops else ''}spare flop on a chain "
+                 f"({len(spares_met)} on one, such as {spares_met[:3]})")
     report.check(len(seen & set(flops)) == len(flops), f"{len(seen & set(flops))} of {len(flops)} scan flops in a chain")
-    if lengths:
+    if used_flops:
+        lost = sorted(set(used_flops) - seen)
+        report.check(not lost, f"{len(used_flops) - len(lost)} of {len(used_flops)} used spare flops in a chain"
+                     f"{f' ({lost[:3]} in none)' if lost else ''}")
+        if lengths:
+            report.check(max(own_lengths) - min(own_lengths) <= 1,
+                         f"chain lengths {lengths}, {own_lengths} without the used spare flops, balanced")
+    elif lengths:
         report.check(max(lengths) - min(lengths) <= 1, f"chain lengths {lengths} balanced")
 
 
@@ -443,7 +458,42 @@ class Nearest:
         return best
 
 
-def check_spares(report, design, masters, flop_masters, settings):
+def is_spare_tie(master):
+    return master["class"] in ("CORE TIEHIGH", "CORE TIELOW")
+
+
+# Take a spare whose output reaches another pin as used by a fix
+def find_used_spares(design, masters, settings):
+    prefix = settings["spare_prefix"]
+    net_of_pin = {(instance, pin): net for net, pins in design["nets"].items() for instance, pin in pins}
+    used = set()
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if not name.startswith(prefix) or is_spare_tie(master):
+            continue
+        for pin, kind in master["pins"].items():
+            net = net_of_pin.get((name, pin))
+            if kind == "OUTPUT" and net is not None and len(design["nets"][net]) > 1:
+                used.add(name)
+    return used
+
+
+def read_expected_spares(value):
+    path = Path(value)
+    if "," not in value and path.is_file():
+        text = "\n".join(line.split()[0] for line in path.read_text().splitlines()
+                         if line.strip() and not line.lstrip().startswith("#"))
+    elif "/" in value or value.endswith((".txt", ".rpt", ".list")):
+        raise InputError(f"no expected spare list {value}")
+    else:
+        text = value
+    names = [name for name in re.split(r"[,\s]+", text) if name]
+    if not names:
+        raise InputError(f"expected spare list {value} names no cell")
+    return names
+
+
+def check_spares(report, design, masters, flop_masters, settings, eco=None):
     components = design["components"]
     prefix = settings["spare_prefix"]
     regions = listed(settings["spare_regions"])
@@ -539,14 +589,38 @@ def check_spares(report, design, masters, flop_masters, settings):
     clock_mode = settings.get("spare_flop_clock", "tree")
     if clock_mode not in ("tie", "tree"):
         raise ValueError(f"spare_flop_clock is {clock_mode}, neither tie nor tree")
+    used = eco["used"] if eco else set()
     open_inputs = []
     untied = []
     unclocked = []
     driven_outputs = []
     tie_loads = []
+    used_tied = []
+    used_open = []
+    used_unclocked = []
     for name in sorted(spares):
         master = masters[components[name]["master"]]
         clocked = components[name]["master"] in flop_masters
+
+        # Hold a used spare's inputs off the tie nets and its outputs on nets
+        if name in used:
+            for pin, kind in sorted(master["pins"].items()):
+                net = net_of_pin.get((name, pin))
+                if kind == "INPUT" and net is None:
+                    open_inputs.append(f"{name}/{pin}")
+                elif kind == "INPUT" and clocked and pin in master["clocks"]:
+                    functional = [instance for instance, other in design["nets"][net]
+                                  if instance not in spares and is_flop(instance)
+                                  and other in masters[components[instance]["master"]]["clocks"]]
+                    if not functional or any(is_tie(instance) for instance, _ in drivers(net)):
+                        used_unclocked.append(f"{name}/{pin} on {net}")
+                elif kind == "INPUT":
+                    if any(is_tie(instance) for instance, _ in drivers(net)):
+                        used_tied.append(f"{name}/{pin} on {net}")
+                elif net is None or len(design["nets"][net]) < 2:
+                    used_open.append(f"{name}/{pin}")
+            continue
+
         for pin, kind in sorted(master["pins"].items()):
             net = net_of_pin.get((name, pin))
             if kind == "INPUT" and net is None:
@@ -569,15 +643,41 @@ def check_spares(report, design, masters, flop_masters, settings):
                 tie_loads.extend(others)
             elif net is not None and len(design["nets"][net]) > 1:
                 driven_outputs.append(f"{name}/{pin} on {net}")
+    free = "unused spare" if eco else "spare"
     report.check(not open_inputs, f"no spare input open ({len(open_inputs)} open, such as {open_inputs[:3]})")
-    report.check(not untied, f"spare inputs driven by a spare tie cell alone ({len(untied)} not, such as {untied[:3]})")
+    report.check(not untied, f"{free} inputs driven by a spare tie cell alone ({len(untied)} not, such as {untied[:3]})")
     if clock_mode == "tree":
-        report.check(not unclocked, f"spare flop clocks on a clock net of other flops ({len(unclocked)} not, such as {unclocked[:3]})")
-    report.check(not driven_outputs, f"spare outputs open ({len(driven_outputs)} on a net, such as {driven_outputs[:3]})")
+        report.check(not unclocked, f"{free} flop clocks on a clock net of other flops ({len(unclocked)} not, such as {unclocked[:3]})")
+    report.check(not driven_outputs, f"{free} outputs open ({len(driven_outputs)} on a net, such as {driven_outputs[:3]})")
     report.check(not tie_loads, f"spare tie cells feed spares alone ({len(tie_loads)} other loads, such as {tie_loads[:3]})")
 
+    # List the spares that the fix uses and match them with the plan
+    if eco:
+        report.note(f"{len(used)} spare cells used by the fix, found by a connected output")
+        for name in sorted(used):
+            master = masters[components[name]["master"]]
+            pins = [f"{pin} {net_of_pin.get((name, pin), 'open')}" for pin in sorted(master["pins"])]
+            print(f"  {name:<28} {components[name]['master']:<22} {', '.join(pins)}")
+        by_group = {}
+        for name in used:
+            match = pattern.match(name)
+            group = f"{match.group(1)}_{match.group(2)}" if match else "unknown"
+            by_group[group] = by_group.get(group, 0) + 1
+        report.note("used spares by group: " + ", ".join(f"{group} {count}" for group, count in sorted(by_group.items())))
+        report.check(not used_tied, f"used spare inputs off the tie nets ({len(used_tied)} not, such as {used_tied[:3]})")
+        report.check(not used_open, f"used spare outputs connected ({len(used_open)} open, such as {used_open[:3]})")
+        report.check(not used_unclocked, f"used spare flop clocks on a clock net of other flops "
+                     f"({len(used_unclocked)} not, such as {used_unclocked[:3]})")
+        if eco.get("expected") is not None:
+            expected = set(eco["expected"])
+            missing = sorted(expected - used)
+            extra = sorted(used - expected)
+            report.check(not missing and not extra, f"used spares match the {len(expected)} expected "
+                         f"({len(missing)} expected but unused, such as {missing[:3]}; "
+                         f"{len(extra)} used but not expected, such as {extra[:3]})")
+
     # Scan: a spare flop's inputs other than the clock are tied and its outputs open
-    spare_flops = [name for name in spares if components[name]["master"] in flop_masters]
+    spare_flops = [name for name in spares if components[name]["master"] in flop_masters and name not in used]
     faults = {entry.split("/")[0] for entry in open_inputs + untied + driven_outputs}
     chained = sorted(name for name in spare_flops if name in faults)
     report.check(not chained, f"{len(spare_flops)} spare flops off the scan chains, scan input and enable tied, "
@@ -634,9 +734,10 @@ def check_spares(report, design, masters, flop_masters, settings):
         else:
             logic.append((name, centre_of(instance_box(component, masters))))
     report.check(logic and not unplaced, f"{len(logic)} logic cells placed ({len(unplaced)} not, such as {sorted(unplaced)[:3]})")
+    # Measure the reach from the spares that are still free
     farthest = {}
     for master in mix:
-        points = [centres[name] for name in spares if components[name]["master"] == master]
+        points = [centres[name] for name in spares if components[name]["master"] == master and name not in used]
         if not points:
             farthest[master] = (float("inf"), "no spare of the type")
             continue
@@ -658,7 +759,7 @@ def check_spares(report, design, masters, flop_masters, settings):
     # Table for the run record
     width = max(len(master) for master in wanted)
     header = f"{'type':<{width}}  group" + "".join(f"  {region:>8}" for region in regions) + "     all  farthest um"
-    report.note("spares by type and region")
+    report.note("spares by type and region" + (", farthest from the unused ones" if used else ""))
     print(f"  {header}")
     minimum_row = f"{'groups wanted':<{width}}       " + "".join(f"  {minimum[region]:>8}" for region in regions)
     print(f"  {minimum_row}")
@@ -709,6 +810,10 @@ def main():
     parser.add_argument("--no-chains", action="store_true", help="before the chains are stitched")
     parser.add_argument("--reach-note", action="store_true",
                         help="report the spares' reach without holding it, for layouts after timing repair")
+    parser.add_argument("--eco", action="store_true",
+                        help="after a fix: spares with a connected output are used, the rest must stay tied")
+    parser.add_argument("--eco-used", metavar="NAMES",
+                        help="spares the fix must use, comma separated or a file of names; implies --eco")
     args = parser.parse_args()
 
     print(f"check_floorplan: {args.def_file}")
@@ -734,8 +839,14 @@ def main():
             check_macros(report, design, masters, settings)
             check_pins(report, design, settings)
             check_layers(report, design, settings)
+        eco = None
+        if args.eco or args.eco_used:
+            if "spare_prefix" not in settings:
+                raise InputError("settings give no spare cells to check a fix against")
+            eco = {"used": find_used_spares(design, masters, settings),
+                   "expected": read_expected_spares(args.eco_used) if args.eco_used else None}
         if not args.no_chains:
-            check_chains(report, design, masters, settings)
+            check_chains(report, design, masters, settings, eco["used"] if eco else ())
 
         stage = args.stage or Path(args.def_file).stem
         if "spare_prefix" not in settings:
@@ -743,7 +854,7 @@ def main():
         elif stage in STAGES_BEFORE_SPARES:
             report.note(f"stage {stage} comes before the spares: spare checks skipped")
         else:
-            check_spares(report, design, masters, flop_masters, settings)
+            check_spares(report, design, masters, flop_masters, settings, eco)
     except (InputError, OSError, ValueError) as error:
         print(f"check_floorplan: FAIL cannot check {args.def_file}: {error}")
         sys.exit(2)

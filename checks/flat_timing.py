@@ -67,6 +67,8 @@ def main():
                         help="NAME=VALUE in ps: SETUP_SLACK_PS, HOLD_SLACK_PS, INSERTION_PS ('clk 595 ctl_clk 714'), "
                              "SKEW_PS, PORT_SPREAD_PS")
     parser.add_argument("--limits", help="file of NAME=VALUE lines, as for --limit")
+    parser.add_argument("--used-spare", action="append", default=[],
+                        help="spare flops that a fix uses, which must be clocked, comma separated or repeated")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--timeout", type=int, default=3600, help="limit of each session in seconds")
     args = parser.parse_args()
@@ -103,6 +105,7 @@ def main():
     base.update({
         "PLATFORM_DIR": str(Path(args.platform).resolve()),
         "FLAT_MACRO_LIBS": " ".join(str(Path(lib).resolve()) for lib in args.macro_lib),
+        "FLAT_USED_SPARES": " ".join(name for item in args.used_spare for name in re.split(r"[,\s]+", item) if name),
     })
     limits = list(args.limit)
     if args.limits:

@@ -79,6 +79,7 @@ set part_spef [need_file [setting FLAT_PART_SPEF]]
 set part_instances [setting FLAT_PART_INSTANCES]
 set clock_kind [setting FLAT_CLOCKS propagated]
 set report_dir [setting FLAT_REPORT_DIR]
+set used_spares [optional FLAT_USED_SPARES]
 set prefix $report_dir/$mode.$corner
 file mkdir $report_dir
 if {$clock_kind ni {propagated ideal}} {
@@ -244,7 +245,8 @@ foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0} {
-        if {[string match spare_* [lindex [split $name /] end-1]]} {
+        set owner [lindex [split $name /] end-1]
+        if {[string match spare_* $owner] && $owner ni $used_spares} {
             lappend spares_tied $name
         } else {
             lappend unclocked $name
@@ -263,6 +265,31 @@ foreach pin [all_registers -clock_pins] {
 close $table
 judge clocked [expr {[llength $unclocked] == 0}] \
     "[dict size $sinks] flop and macro clock pins clocked, [llength $unclocked] without a clock, [llength $spares_tied] spare flops with tied clocks left out"
+
+# Hold the spare flops that a fix uses as registers like the rest
+if {[llength $used_spares]} {
+    set lost {}
+    foreach spare $used_spares {
+        set pins [lsearch -all -inline -glob [dict keys $sinks] $spare/*]
+        if {![llength $pins]} {
+            lappend lost $spare
+            continue
+        }
+        lassign [dict get $sinks [lindex $pins 0]] name - - domain early late
+        set line [format "%s on %s, arrival %.1f to %.1f ps" $name $domain $early $late]
+        foreach way {to from} {
+            foreach side {max min} title {setup hold} {
+                set paths [find_timing_paths -$way [get_cells $spare] -path_delay $side]
+                append line [expr {[llength $paths] ? [format ", %s %s %.1f ps" $title $way \
+                    [expr {[[lindex $paths 0] slack] * 1e12}]] : ", no $title path $way it"}]
+            }
+        }
+        puts "flat_timing: used spare flop $line"
+        record used_spare.$spare $line
+    }
+    judge used_spares [expr {[llength $lost] == 0}] \
+        "[expr {[llength $used_spares] - [llength $lost]}] of [llength $used_spares] used spare flops clocked[expr {[llength $lost] ? ", not $lost" : ""}]"
+}
 
 # Check insertion and skew
 foreach clock [lsort -unique [lmap entry [dict values $sinks] { lindex $entry 3 }]] {

@@ -333,7 +333,7 @@ def chain_terminals(design, net, inversions, scan_outs, box_inputs):
             if model.function in ("buf", "inv"):
                 output = design.pins[instance].get(model.outputs()[0])
                 if output:
-                    stack.append((output, inversions ^ (model.function == "inv")))
+                    stack.append((output, inversions + (model.function == "inv")))
             elif pin == "SI" and design.is_scan_flop(instance):
                 found.append(("flop", instance, inversions))
             elif (instance, pin) in box_inputs:
@@ -353,7 +353,7 @@ def trace_chains(design, scan_in, scan_out, boxes):
     chains = []
     used = {}
     for port in inputs:
-        chain = {"in": port, "out": None, "flops": [], "boxes": [], "inverted": 0, "error": None,
+        chain = {"in": port, "out": None, "flops": [], "boxes": [], "inverted": 0, "inversions": 0, "error": None,
                  "index": port_index(port), "domains": {}}
         net = netlist.resolve(port)
         inversions = 0
@@ -370,7 +370,8 @@ def trace_chains(design, scan_in, scan_out, boxes):
             kind, target, inversions = terminals[0]
             if kind == "port":
                 chain["out"] = target
-                chain["inverted"] = int(inversions)
+                chain["inversions"] = int(inversions)
+                chain["inverted"] = int(inversions) % 2
                 break
             if kind == "flop":
                 if target in used:
@@ -379,13 +380,13 @@ def trace_chains(design, scan_in, scan_out, boxes):
                 used[target] = port
                 chain["flops"].append(target)
                 pin, inverting = design.flop_output(target)
-                inversions ^= inverting
+                inversions += inverting
                 net = design.pins[target].get(pin)
             else:
                 instance, pin = target
                 box = boxes[target]
                 chain["boxes"].append((instance, pin, box))
-                inversions ^= box["inverted"]
+                inversions += box["inversions"]
                 net = design.pins[instance].get(box["out_pin"])
             if net is None:
                 chain["error"] = f"{target} has an open chain output"
@@ -433,7 +434,7 @@ def load_blocks(args, models, flavour_map):
             if chain["error"]:
                 raise CheckError(f"{name} chain from {chain['in']} {chain['error']}")
             log(f"block {name}: {chain['in']} -> {chain['out']}, {chain['length']} flops, "
-                f"{'inverting' if chain['inverted'] else 'true'}")
+                f"{chain['inversions']} inversions, {'inverting' if chain['inverted'] else 'true'}")
         pins = {port: (direction, msb, lsb) for port, direction, msb, lsb in netlist.port_order}
         blocks[name] = {"model": CellModel(name, pins), "chains": chains, "netlist": netlist}
     return blocks
@@ -583,7 +584,7 @@ def report_chains(chains):
             log(f"chain {chain['index']}: {chain['in']} {chain['error']}")
             continue
         text = (f"chain {chain['index']}: {chain['in']} -> {chain['out']}, length {chain['length']}, "
-                f"{'inverting' if chain['inverted'] else 'true'}")
+                f"{chain['inversions']} inversions, {'inverting' if chain['inverted'] else 'true'}")
         if chain["boxes"]:
             parts = ", ".join(f"{instance}/{pin} ({box['length']})" for instance, pin, box in chain["boxes"])
             text += f", {len(chain['flops'])} flops here and the rest through {parts}"
@@ -596,6 +597,69 @@ def report_chains(chains):
         if port_index(chain["out"]) != chain["index"]:
             failed = True
             log(f"chain {chain['index']}: FAIL, ends at {chain['out']}, not at its own index")
+    return failed
+
+
+# Place each used spare flop on its chain
+def report_used_spares(design, chains, spare_flops, used_spares):
+    failed = False
+    connected = [name for name in spare_flops
+                 if any(design.loads.get(design.pins[name].get(pin)) for pin in ("Q", "QN"))]
+    for name in used_spares:
+        homes = [chain for chain in chains if name in chain["flops"]]
+        if not homes:
+            failed = True
+            log(f"FAIL: used spare flop {name} is on no chain")
+            continue
+        flops = homes[0]["flops"]
+        position = flops.index(name)
+        before = flops[position - 1] if position > 0 else homes[0]["in"]
+        after = flops[position + 1] if position + 1 < len(flops) else homes[0]["out"]
+        log(f"used spare flop {name}: chain {homes[0]['index']}, flop {position + 1} of {len(flops)} here, "
+            f"between {before} and {after}")
+    unnamed = [name for name in connected if name not in used_spares]
+    if unnamed:
+        failed = True
+        log(f"FAIL: {len(unnamed)} spare flops drive a net but are not named as used, such as {', '.join(unnamed[:3])}")
+    idle = [name for name in used_spares if name not in connected]
+    if idle:
+        failed = True
+        log(f"FAIL: {len(idle)} spare flops named as used drive nothing, such as {', '.join(idle[:3])}")
+    return failed
+
+
+# Compare each chain with its reference, less the used spare flops
+def compare_chains(design, chains, reference_chains, used_spares):
+    failed = False
+    reference = {chain["index"]: chain for chain in reference_chains}
+    for chain in chains:
+        old = reference.get(chain["index"])
+        if old is None or old["error"] or chain["error"]:
+            failed = True
+            log(f"chain {chain['index']}: FAIL, no whole chain to compare in both netlists")
+            continue
+        added = [name for name in chain["flops"] if name in used_spares]
+        turns = sum(design.flop_output(name)[1] for name in added)
+        same_flops = [name for name in chain["flops"] if name not in used_spares] == old["flops"]
+        same_boxes = [(instance, pin) for instance, pin, _ in chain["boxes"]] == \
+            [(instance, pin) for instance, pin, _ in old["boxes"]]
+        grown = chain["length"] - old["length"]
+        turned = chain["inversions"] - old["inversions"]
+        text = (f"length {chain['length']} against {old['length']} ({grown:+d}), "
+                f"{chain['inversions']} inversions against {old['inversions']} ({turned:+d}), "
+                f"{'polarity flipped' if chain['inverted'] != old['inverted'] else 'same polarity'}")
+        if added:
+            text += f", holds {', '.join(added)}"
+        if same_flops and same_boxes and grown == len(added) and turned == turns:
+            log(f"chain {chain['index']}: against the reference: {text}")
+        else:
+            failed = True
+            log(f"chain {chain['index']}: FAIL against the reference: {text}, expected {len(added):+d} flops and "
+                f"{turns:+d} inversions" + ("" if same_flops and same_boxes else ", and the other flops differ"))
+    extra = sorted(set(reference) - {chain["index"] for chain in chains})
+    if extra:
+        failed = True
+        log(f"FAIL: chains {extra} of the reference are missing")
     return failed
 
 
@@ -636,6 +700,9 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--used-spare", action="append", default=[],
+                        help="spare flops that a fix has put on a chain, comma separated or repeated")
+    parser.add_argument("--reference", help="netlist before the fix, whose chains must match but for the used spares")
     parser.add_argument("--period-ns", type=float, default=10.0)
     parser.add_argument("--extra", type=int, default=256, help="edges shifted beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
@@ -645,7 +712,7 @@ def main():
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     flavour_map = [tuple(item.split("=", 1)) for item in args.flavour]
-    for path in args.cell_model + args.macro_model + [args.netlist, BENCH]:
+    for path in args.cell_model + args.macro_model + [args.netlist, BENCH] + ([args.reference] if args.reference else []):
         if not Path(path).is_file():
             raise CheckError(f"missing file {path}")
 
@@ -668,22 +735,30 @@ def main():
         if model.name in blocks:
             for chain in blocks[model.name]["chains"]:
                 boxes[(instance, chain["in"])] = {"out_pin": chain["out"], "length": chain["length"],
-                                                  "inverted": chain["inverted"]}
+                                                  "inverted": chain["inverted"], "inversions": chain["inversions"]}
 
     # Trace the chains
     chains, used = trace_chains(design, args.scan_in, args.scan_out, boxes)
     problems = check_chain_controls(design, chains, args.scan_enable)
-    # Spare flops stand off the chains with every input tied until a fix uses them
+    # Spare flops stand off the chains with every input tied until a fix uses
+    # them. A used one, named with --used-spare, is then a chain flop like any other.
     spare_flops = sorted(name for name in design.cells
                          if design.is_scan_flop(name) and name.split("/")[-1].startswith(SPARE_PREFIX))
-    spare_chained = [name for name in spare_flops if name in used]
-    scan_flops = [name for name in design.cells if design.is_scan_flop(name) and name not in spare_flops]
+    used_spares = [name for item in args.used_spare for name in re.split(r"[,\s]+", item) if name]
+    unknown = [name for name in used_spares if name not in spare_flops]
+    if unknown:
+        raise CheckError(f"no spare scan flop named {', '.join(unknown)}")
+    kept = [name for name in spare_flops if name not in used_spares]
+    spare_chained = [name for name in kept if name in used]
+    scan_flops = [name for name in design.cells if design.is_scan_flop(name) and name not in kept]
     other_flops = sorted(name for name, model in design.cells.items()
                          if "CLK" in model.pins and model.function is None and not design.is_scan_flop(name)
                          and "GCLK" not in model.pins)
     log(f"{len(chains)} chains, {len(scan_flops)} scan flops")
     failed = report_chains(chains)
-    log(f"{len(spare_flops)} spare flops left out, {len(spare_chained)} of them on a chain")
+    if used_spares and report_used_spares(design, chains, spare_flops, used_spares):
+        failed = True
+    log(f"{len(kept)} spare flops left out, {len(spare_chained)} of them on a chain")
     if spare_chained:
         failed = True
         log(f"FAIL: spare flops on a chain, such as {', '.join(spare_chained[:3])}")
@@ -698,6 +773,15 @@ def main():
     if problems:
         failed = True
         log(f"FAIL: {len(problems)} chain flops with a wrong scan enable")
+
+    # Compare the chains with the netlist before the fix
+    if args.reference:
+        reference = Design(Netlist(args.reference), models, flavour_map)
+        if reference.missing:
+            raise CheckError(f"{args.reference}: no model for {', '.join(sorted(reference.missing))}")
+        reference_chains, _ = trace_chains(reference, args.scan_in, args.scan_out, boxes)
+        if compare_chains(design, chains, reference_chains, used_spares):
+            failed = True
 
     # Collect clock ports
     sources = {clock_source(design, name) for name in scan_flops + other_flops}

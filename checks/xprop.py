@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--replace", action="append", default=[],
                         help="RTL=OTHER to simulate another copy of one source file")
     parser.add_argument("--bench", default=str(BENCH), help="four-state bench (default tests/xprop/xprop_tb.sv)")
+    parser.add_argument("--define", action="append", default=[], help="macro for the bench, such as XPROP_POST_PAUSE")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
@@ -63,8 +64,11 @@ def main():
         fail(f"missing {', '.join(missing)}")
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    (work / "files.f").write_text("\n".join(str(path) for path in files) + "\n")
+    defines = [f"+define+{name}" for name in args.define]
+    (work / "files.f").write_text("\n".join(defines + [str(path) for path in files]) + "\n")
     log(f"{len(sources)} RTL files, {len(models)} macro models, {len(args.cell_model)} cell model files")
+    for name in args.define:
+        log(f"bench macro {name} defined")
 
     # Run the bench
     command = args.simulator.format(files=work / "files.f", top="xprop_tb")

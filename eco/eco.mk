@@ -117,3 +117,23 @@ $(ECO_VIEW_DIR)/.done: $(ECO_LAYOUT)/final.odb flow/write_views.tcl flow/corners
 
 .PHONY: views-eco
 views-eco: $(ECO_VIEW_DIR)/.done
+
+# Cells, pins, blockages and the power grid of the DEF stay as released, and
+# only the ECO's nets change their wiring. The router may move a few
+# neighbours' wires to make way (one in run eco-1).
+ECO_OTHER_NETS := 4
+
+.PHONY: check-eco-def test-check-eco-def
+check-eco-def: $(ECO_LAYOUT)/final.odb
+	$(PYTHON) checks/check_eco_def.py $(TOP_LAYOUT)/final.def $(ECO_LAYOUT)/final.def \
+	    --nets $(ECO_BUILD)/reports/eco_nets.txt --max-other $(ECO_OTHER_NETS)
+
+# The check must refuse an ECO DEF with one power via moved
+test-check-eco-def: $(ECO_LAYOUT)/final.odb
+	@mkdir -p $(BUILD)/checks/eco_def
+	$(PYTHON) tests/cases/eco_def_cases.py $(ECO_LAYOUT)/final.def $(BUILD)/checks/eco_def
+	@if $(PYTHON) checks/check_eco_def.py $(TOP_LAYOUT)/final.def $(BUILD)/checks/eco_def/power_via.def \
+	    --nets $(ECO_BUILD)/reports/eco_nets.txt --max-other $(ECO_OTHER_NETS) > $(BUILD)/checks/eco_def/power_via.log; then \
+	    echo "check_eco_def passed a moved power via"; exit 1; fi
+	@grep "FAIL SPECIALNETS" $(BUILD)/checks/eco_def/power_via.log
+	@echo "check_eco_def refused a moved power via"

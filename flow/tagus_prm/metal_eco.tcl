@@ -101,7 +101,8 @@ proc report_new_paths {file} {
             }
         }
     }
-    foreach inst [list $::flop $::neighbour $::previous $::following $::rdata_reg [find_inst {u_regfile.w_data_q[1]$_DFFE_PP_}]] {
+    foreach inst [list $::flop $::neighbour $::previous $::following $::rdata_reg [find_inst {u_regfile.w_data_q[1]$_DFFE_PP_}] \
+            [find_inst {u_ctl_reset_sync.stage2_q$_DFF_P_}] $::post_ready_reg] {
         foreach scene [sta::scenes] {
             set arrival [rise_arrival [$inst getName]/CLK [$scene name]]
             puts $out [format "clock %-34s %-5s arrival %s ps" [$inst getName] [$scene name] $arrival]
@@ -321,6 +322,9 @@ foreach net $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "metal_eco: [llength $touched] nets to route again: [join [lmap net $touched {$net getName}] {, }]"
+set out [open $reports_dir/eco_nets.txt w]
+puts $out [join [lmap net $touched {$net getName}] "\n"]
+close $out
 global_route -end_incremental -congestion_report_file $reports_dir/eco.congestion.rpt
 detailed_route -output_drc $reports_dir/metal_eco.drc.rpt -droute_time_limit $eco_route_limit -verbose 1
 set faults [check_wiring]

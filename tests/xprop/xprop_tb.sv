@@ -203,6 +203,54 @@ module xprop_tb;
     core_sync1 = rst_n;
   end
 
+  int pause_faults = 0;
+
+`ifdef XPROP_POST_PAUSE
+  // Post pause (release 1.5): POST_PAUSE and post_ready are sampled after
+  // both resets (phase 0), after the core reset alone (1) and after the
+  // control reset alone (2), and each phase must hold samples.
+  int pause_phase = 0;
+  int pause_samples [3] = '{0, 0, 0};
+
+  always @(posedge clk) begin
+    if (core_open && ctl_open) begin
+      pause_samples[pause_phase]++;
+      if ($isunknown(dut.u_regfile.post_pause_q)) begin
+        flag($sformatf("u_regfile.post_pause_q in phase %0d", pause_phase), $sformatf("%b", dut.u_regfile.post_pause_q));
+      end
+    end
+  end
+
+  task automatic pause_fault(string text);
+    pause_faults++;
+    $error("xprop_tb: %s at %0.1f ns", text, $realtime);
+  endtask
+
+  // Write CONTROL.POST_PAUSE and read it back
+  task automatic pause_write(logic value);
+    axi_write(12'h008, {30'b0, value, 1'b0});
+    axi_read(12'h008);
+    if (axi_rdata !== {30'b0, value, 1'b0}) pause_fault($sformatf("CONTROL reads %h after a write of POST_PAUSE %b", axi_rdata, value));
+    if (dut.u_regfile.post_pause_q !== value) pause_fault($sformatf("post_pause_q is %b, written %b", dut.u_regfile.post_pause_q, value));
+  endtask
+
+  // Hold post_ready low while paused, with the headers going on
+  task automatic wait_paused();
+    int cycles = 0;
+    while (hdr_ready !== 1'b1 && cycles < READY_WAIT) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles >= READY_WAIT) $error("xprop_tb: hdr_ready still low after %0d cycles", cycles);
+    repeat (20) begin
+      @(negedge clk);
+      if (post_ready !== 1'b0) pause_fault($sformatf("post_ready is %b while paused", post_ready));
+    end
+    if (dut.u_regfile.post_pause_q !== 1'b1) pause_fault($sformatf("post_pause_q is %b after the core reset alone, not kept at 1", dut.u_regfile.post_pause_q));
+    $display("xprop_tb: hdr_ready high after %0d cycles, post_ready held low by the pause", cycles);
+  endtask
+`endif
+
   // Wait for both readies
   task automatic wait_ready();
     int cycles = 0;
@@ -215,6 +263,8 @@ module xprop_tb;
   endtask
 
   // Offer one post
+  // Each handshake waits READY_WAIT edges at most, so that an unknown ready
+  // ends the run with an error rather than at the check's time limit.
   task automatic post(logic [59:0] key, logic [127:0] desc);
     @(negedge clk);
     post_valid = 1'b1;
@@ -222,7 +272,11 @@ module xprop_tb;
     post_src_wild = 1'b0;
     post_tag_wild = 1'b0;
     post_desc = desc;
-    do @(posedge clk); while (post_ready !== 1'b1);
+    for (int cycles = 0; cycles < READY_WAIT; cycles++) begin
+      @(posedge clk);
+      if (post_ready === 1'b1) break;
+    end
+    if (post_ready !== 1'b1) $error("xprop_tb: post_ready not high within %0d cycles", READY_WAIT);
     @(negedge clk);
     post_valid = 1'b0;
     post_key = 'x;
@@ -237,7 +291,11 @@ module xprop_tb;
     hdr_valid = 1'b1;
     hdr_key = key;
     hdr_msg_id = msg_id;
-    do @(posedge clk); while (hdr_ready !== 1'b1);
+    for (int cycles = 0; cycles < READY_WAIT; cycles++) begin
+      @(posedge clk);
+      if (hdr_ready === 1'b1) break;
+    end
+    if (hdr_ready !== 1'b1) $error("xprop_tb: hdr_ready not high within %0d cycles", READY_WAIT);
     @(negedge clk);
     hdr_valid = 1'b0;
     hdr_key = 'x;
@@ -257,7 +315,11 @@ module xprop_tb;
     axi_wvalid = 1'b1;
     axi_wdata = data;
     axi_wstrb = 4'hf;
-    do @(posedge ctl_clk); while (axi_awready !== 1'b1);
+    for (int cycles = 0; cycles < READY_WAIT; cycles++) begin
+      @(posedge ctl_clk);
+      if (axi_awready === 1'b1) break;
+    end
+    if (axi_awready !== 1'b1) $error("xprop_tb: axi_awready not high within %0d cycles", READY_WAIT);
     @(negedge ctl_clk);
     axi_awvalid = 1'b0;
     axi_awaddr = 'x;
@@ -276,7 +338,11 @@ module xprop_tb;
     @(negedge ctl_clk);
     axi_arvalid = 1'b1;
     axi_araddr = addr;
-    do @(posedge ctl_clk); while (axi_arready !== 1'b1);
+    for (int cycles = 0; cycles < READY_WAIT; cycles++) begin
+      @(posedge ctl_clk);
+      if (axi_arready === 1'b1) break;
+    end
+    if (axi_arready !== 1'b1) $error("xprop_tb: axi_arready not high within %0d cycles", READY_WAIT);
     @(negedge ctl_clk);
     axi_arvalid = 1'b0;
     axi_araddr = 'x;
@@ -318,20 +384,36 @@ module xprop_tb;
     axi_read(12'h010);
 
     // Reset each side alone
+`ifdef XPROP_POST_PAUSE
+    pause_write(1'b1);
+`endif
     @(negedge clk);
     rst_n = 1'b0;
     $display("xprop_tb: core reset applied at %0.1f ns", $realtime);
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+`ifdef XPROP_POST_PAUSE
+    pause_phase = 1;
+    wait_paused();
+`else
     wait_ready();
+`endif
     header(60'h0000_0123_4567_89a, 16'h0003);
     @(negedge ctl_clk);
     ctl_rst_n = 1'b0;
     $display("xprop_tb: control reset applied at %0.1f ns", $realtime);
     repeat (4) @(negedge ctl_clk);
     ctl_rst_n = 1'b1;
+`ifdef XPROP_POST_PAUSE
+    pause_phase = 2;
+`endif
     repeat (4) @(negedge ctl_clk);
     axi_read(12'h000);
+`ifdef XPROP_POST_PAUSE
+    if (dut.u_regfile.post_pause_q !== 1'b0) pause_fault($sformatf("post_pause_q is %b after the control reset", dut.u_regfile.post_pause_q));
+    wait_ready();
+    axi_read(12'h008);
+`endif
     repeat (20) @(negedge clk);
 
     $display("xprop_tb: %0d clk samples, %0d ctl_clk samples, %0d unknown", core_samples, ctl_samples, unknowns);
@@ -339,7 +421,12 @@ module xprop_tb;
              data_samples, zero_samples, zero_windows);
     if (core_samples == 0 || ctl_samples == 0) $error("xprop_tb: no samples taken");
     if (zero_windows < 2 || zero_samples == 0) $error("xprop_tb: result data not checked after both core resets");
-    if (unknowns == 0 && core_samples > 0 && ctl_samples > 0 && zero_windows >= 2 && zero_samples > 0) begin
+`ifdef XPROP_POST_PAUSE
+    $display("xprop_tb: post_pause_q and post_ready checked in %0d, %0d and %0d samples after both resets, the core reset alone and the control reset alone, %0d faults",
+             pause_samples[0], pause_samples[1], pause_samples[2], pause_faults);
+    if (pause_samples[0] == 0 || pause_samples[1] == 0 || pause_samples[2] == 0) pause_fault("post_pause_q not sampled after every reset");
+`endif
+    if (unknowns == 0 && pause_faults == 0 && core_samples > 0 && ctl_samples > 0 && zero_windows >= 2 && zero_samples > 0) begin
       $display("XPROP PASS");
     end else begin
       $display("XPROP FAIL");
