@@ -15,7 +15,10 @@ took the release 1.3 SRAM clock gates, with the statement of work, the plan
 and the interface only, before the RTL change was laid out. A sixth review
 (H1 to H10) took the release 1.4 spare cells, with the statement of work and
 the plan only, after the trial builds of run ``spares-1`` and before the
-sign-off of record. Each row gives the
+sign-off of record. A seventh review (J1 to J13) took the release 1.5 post
+pause ECO, with the statement of work, the release's work order, the plan
+and the interface only, after the trial ECO of run ``eco-1`` and before any
+sign-off of the ECO. Each row gives the
 failing case, its severity, what was changed, and the test or run that
 covers it. A row whose test or run has not been made yet says so.
 
@@ -485,3 +488,109 @@ covers it. A row whose test or run has not been made yet says so.
        cells. The flops stay without don't-touch; the floorplan check counts
        them in every region.
      - Run ``signoff-8``: sign-off DRC and the floorplan check pass.
+   * - J1
+     - POST_PAUSE has no reset at power-up but the control reset. With only
+       the core reset applied, the spare flop can come up 1, so
+       ``post_ready`` never rises, and four-state simulation sees it X.
+     - high
+     - The interface requires the control reset at power-up, with or before
+       the first release of the core reset, and says that ``post_ready`` is
+       unknown until then. The four-state check applies the control reset
+       first and then each reset alone.
+     - The project's four-state check on the patched RTL.
+   * - J2
+     - A CONTROL write accepted at the second ``ctl_clk`` edge after
+       ``ctl_rst_n`` falls takes effect and is undone at the third, which
+       holds ``post_ready`` low for two edges, while the interface said
+       that such a transfer is discarded.
+     - medium
+     - The interface's control reset row states this outcome.
+     - Open: no bench run makes this case.
+   * - J3
+     - The interface gave the second ``ctl_clk`` edge for the reset taking
+       hold and the third for POST_PAUSE clearing.
+     - medium
+     - The row says once that the synchronized reset falls right after the
+       second edge and the registers take their reset values at the third.
+     - The bench's ``ctl_reset`` phase of the pause.
+   * - J4
+     - A pause set or cleared at the edge at which a flush or the plane
+       clear ends had no defined outcome.
+     - medium
+     - The interface gives one rule for every case: in the cycle after edge
+       n, ``post_ready`` is the release 1.4 value and POST_PAUSE as it stood
+       just before edge n is 0.
+     - The bench's pause phases across a flush and the plane clear.
+   * - J5
+     - A write of FLUSH with POST_PAUSE cleared while paused lets
+       ``post_ready`` rise for one cycle before the flush lowers it, which
+       the interface did not state.
+     - medium
+     - The interface gives the flush's count (readies low right after edge
+       2) and says that one post may then be accepted at edge 2 and is
+       completed by the flush.
+     - Open: no bench run makes this case.
+   * - J6
+     - "Sets POST_PAUSE to ``axi_wdata[1]``" could be read as the pins at the
+       address's edge, while the data may have been accepted earlier.
+     - medium
+     - The interface names the data and strobe accepted on the write data
+       channel.
+     - The register file unit bench.
+   * - J7
+     - "The first ``clk`` cycle after the core reset ends" meant the first
+       cycle with ready high elsewhere, which never comes while paused; the
+       core reset and flush texts said that ``post_ready`` rises when the
+       clear ends.
+     - medium
+     - The row names the cycle after the synchronized release and the edge
+       of acceptance; both other texts say "only if CONTROL.POST_PAUSE is
+       0".
+     - The bench's ``core_reset`` phase of the pause.
+   * - J8
+     - The timing table left out the worst setup start (the AXI address
+       through the CONTROL decode), the control reset's one-gate hold path,
+       the flop's own loop and hold at SS.
+     - medium
+     - The table gives the worst path to each end point from any start, at
+       setup SS and hold SS and FF, estimated and routed.
+     - Run ``eco-1`` (``eco_paths.rpt``) and the sign-off slack check.
+   * - J9
+     - The 133 um QN net was judged by slack alone; its load and slew were
+       not given.
+     - medium
+     - The plan gives 17.8 fF and 288 ps at SS at the far pin, and the
+       repeater that a heavier fix would take. No change to the netlist.
+     - The sign-off command's electrical check.
+   * - J10
+     - The power grid's vias and the M1 rails lie on fix layers, so the mask
+       list would allow a moved power via.
+     - low
+     - ``checks/check_eco_def.py`` holds the DEF's cells, pins, blockages and
+       power grid unchanged and only the ECO's nets rewired; the mask list
+       shows M1 unchanged.
+     - ``make check-eco-def`` and its bad DEF with a moved power via.
+   * - J11
+     - The plan's spare names section listed the used spares under
+       ``except``, the ECO section nothing.
+     - low
+     - Both say that ``except`` lists only a spare that the check reports.
+     - The ECO's ``[frozen]`` check.
+   * - J12
+     - No margin rule for hold estimates; routing cost 25.7 ps of hold on
+       the long net against its estimate.
+     - low
+     - The plan gives a rule for a later fix (30 ps on nets over 50 um,
+       10 ps on short ones).
+     - Run ``eco-1``.
+   * - J13
+     - Smaller points: the clock sentence ignored ``post_ready_q`` on
+       ``clk``; ``write_go`` named two things; the write decode's alignment;
+       how equivalence matches the flop; other loads of the cut net;
+       antenna diodes; taps by random patterns; what the tester must
+       change; the ``ctl_clk`` to ``clk`` tolerance; a reset edge that may
+       count from the next edge.
+     - low
+     - The plan and the interface state each point; the integration notes
+       give the tester's changes and the tolerance.
+     - Equivalence in sign-off and the project's proof.

@@ -54,7 +54,8 @@ Core reset alone
    every queued result is discarded, and the block counters return to zero.
    ``res_valid`` is low during the reset. After release the plane clear
    (below) runs, and ``hdr_ready`` and ``post_ready`` rise when it ends, 64
-   or more ``clk`` cycles after the synchronized reset is released. The
+   or more ``clk`` cycles after the synchronized reset is released
+   (``post_ready`` only if CONTROL.POST_PAUSE is 0; section "Post pause"). The
    register file keeps its settings, and AXI accesses continue to complete.
    Status registers read their reset values while the core is in reset.
 
@@ -283,7 +284,8 @@ A flush is requested by writing 1 to CONTROL.FLUSH. It runs in this order:
    ``res_ready`` may stall them without stalling the flush.
 3. All blocks are emptied, the fill position returns to block 0 entry 0, and
    the plane clear runs.
-4. ``hdr_ready`` and ``post_ready`` rise again. STATUS.FLUSHING is 1 from
+4. ``hdr_ready`` and ``post_ready`` rise again, ``post_ready`` only if
+   CONTROL.POST_PAUSE is 0 (section "Post pause"). STATUS.FLUSHING is 1 from
    step 1 until this point.
 
 A second flush request while one is running is absorbed into it and does
@@ -400,22 +402,40 @@ is low and no post is accepted. Headers, results, consumes, the plane clear
 and a flush go on as usual. A post that waits keeps ``post_valid`` and its
 fields and is accepted once the pause has ended and ``post_ready`` is high.
 
-A write to CONTROL with ``axi_wstrb[0]`` set takes effect at the ``ctl_clk``
-edge that accepts the last of its address and data, and sets POST_PAUSE to
-``axi_wdata[1]``. That edge is also a ``clk`` edge (edge 0). ``post_ready``
-follows at the next ``clk`` edge: when a pause begins, a post can still be
-accepted at edge 1, ``post_ready`` falls right after edge 1, and it is low at
-edge 2 and after. When a pause ends, ``post_ready`` is still low at edge 1 and
-can rise right after it, so the first post can be accepted at edge 2. It
-rises then only if nothing else holds it low (section "Post interface"). A
-write with ``axi_wstrb[0]`` low leaves POST_PAUSE and FLUSH as they are and
-is answered OKAY. A write of 1 to both FLUSH and POST_PAUSE requests the flush
-and sets the pause at the same edge.
+A write to CONTROL (offset 0x008, aligned) whose strobe bit 0 is set takes
+effect at the ``ctl_clk`` edge that accepts the last of its address and
+data, and sets POST_PAUSE to bit 1 of its data. The data and strobe are
+those accepted on the write data channel, which may be an earlier edge than
+the address. A write with strobe bit 0 clear leaves POST_PAUSE and FLUSH as
+they are and is answered OKAY. A write of 1 to both FLUSH and POST_PAUSE
+requests the flush and sets the pause at the same edge.
+
+``post_ready`` follows one ``clk`` edge later. Count the ``clk`` edges from
+the one at which a write takes effect (edge 0, which is also a ``ctl_clk``
+edge). In the cycle after ``clk`` edge n, ``post_ready`` is high exactly when
+release 1.4 would have it high and POST_PAUSE, as it stood just before edge
+n, is 0. So when a pause begins, a post can still be accepted at edge 1,
+``post_ready`` falls right after edge 1, and it is low at edge 2 and after.
+When a pause ends, ``post_ready`` is still low at edge 1 and can rise right
+after it, so the first post can be accepted at edge 2. The same rule decides
+every case below.
+
+A flush requested at edge 0 lowers ``hdr_ready`` and ``post_ready`` right
+after edge 2. A write that sets FLUSH and clears POST_PAUSE while paused can
+therefore let ``post_ready`` be high in the one cycle after edge 1, and a
+waiting post may be accepted at edge 2; such a post is accepted before the
+flush and is completed by it like any other. A pause that is set or cleared
+while a flush or the plane clear runs changes neither: ``post_ready`` rises
+when they end only if POST_PAUSE, by the rule above, is 0 by then, and
+otherwise the first post can be accepted at edge 2 after the pause ends.
 
 POST_REFUSED keeps its definition, so a paused cycle with ``post_valid`` high
 counts only while STATUS.POST_FULL is 1.
 
-The resets act on POST_PAUSE as follows:
+The resets act on POST_PAUSE as follows. The control reset must be applied
+at power-up, with or before the first release of the core reset, as it must
+for the rest of the register file: POST_PAUSE has no value until the control
+reset has acted, and ``post_ready`` is unknown while POST_PAUSE is.
 
 .. list-table::
    :header-rows: 1
@@ -424,23 +444,27 @@ The resets act on POST_PAUSE as follows:
      - POST_PAUSE and ``post_ready``
    * - Core reset alone
      - POST_PAUSE keeps its value. ``post_ready`` is low during the reset and
-       the plane clear after it, and stays low after the clear while
-       POST_PAUSE is 1. A post presented in the first ``clk`` cycle after the
-       core reset ends is not accepted, and waits until the pause ends.
+       the plane clear after it. With POST_PAUSE at 1, it stays low after the
+       clear, and the first post can be accepted at edge 2 after the pause
+       ends. A post presented in the
+       first ``clk`` cycle after the synchronized core reset is released is
+       not accepted, and is accepted at the later of the first edge at which
+       ``post_ready`` would be high without the pause and edge 2 after the
+       pause ends.
    * - Control reset alone
-     - POST_PAUSE is 0 from the first ``ctl_clk`` edge that samples the
-       synchronized control reset asserted (the third ``ctl_clk`` edge after
-       ``ctl_rst_n`` falls), which counts as edge 0 above: ``post_ready`` can
-       rise right after the next ``clk`` edge.
+     - The synchronized control reset falls right after the second
+       ``ctl_clk`` edge after ``ctl_rst_n`` falls, and the register file
+       takes its reset values at the third. POST_PAUSE is 0 from that third
+       edge, which counts as edge 0 above, so ``post_ready`` can rise right
+       after the next ``clk`` edge. A write that completes at the second edge
+       takes effect there and is undone at the third: after a write of 1, no
+       post can be accepted at the third ``ctl_clk`` edge or at the ``clk``
+       edge after it. A fall of ``ctl_rst_n`` close to a ``ctl_clk`` edge
+       may be counted from the next edge, as for any asynchronous reset.
    * - A write in the first ``ctl_clk`` cycle after the control reset ends
-     - The write is accepted at the edge that ends that cycle and takes
-       effect there, as any other write does, so a write of 1 sets
-       POST_PAUSE.
-
-A pause set during a flush or the plane clear changes neither: ``post_ready``
-is low for both reasons, and stays low when they end until the pause ends. A
-pause cleared during a flush or the plane clear lets ``post_ready`` rise when
-they end, as without a pause.
+     - With its address and data both presented in that cycle, the write is
+       accepted at the edge that ends it and takes effect there, as any other
+       write does, so a write of 1 sets POST_PAUSE.
 
 The counters have 32 bits, wrap around, belong to the core and return to zero
 on a core reset. A live count rises when a post into the block is accepted

@@ -983,9 +983,10 @@ Every spare instance and net starts with ``spare_``: a group is
 ``spare_<region>_<NN>``, its cells ``spare_<region>_<NN>_<kind>_<i>`` (for
 example ``spare_west_07_nand2_1``), its tie cell ``spare_<region>_<NN>_tie``
 and its tie net ``spare_<region>_<NN>_lo``. The reports and the floorplan check find
-them by that prefix. The ``[frozen]`` check of a metal-only release lists
-only the spares that its fix uses, by name, under ``except``, and keeps
-every other cell, fill included, in its base layers.
+them by that prefix. The ``[frozen]`` check of a metal-only release keeps
+every cell, fill included, in its base layers. Its ``except`` lists nothing
+unless the check reports a spare that the fix used, and then only that spare
+by name, with the reason.
 
 Layers of a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1233,7 +1234,7 @@ of ``post_ready_q``, and the scan input that follows the flop chosen below.
      - ``write_go``
      - ``_07146_``, INVx2
    * - CONTROL address
-     - ``write_control``
+     - ``write_control``: the held or incoming address is 0x008, aligned
      - ``_07145_``, AND5x1
    * - Byte lane 0
      - ``write_strb[0]``
@@ -1299,49 +1300,80 @@ Every new or lengthened path was estimated before routing from the placed
 cells (wire length, load and the stages above, the placement estimate of the
 ECO stage) and timed again on the routed, extracted database (run
 ``eco-1``, ``build/tagus_prm_eco/reports/eco_estimate.paths.rpt`` and
-``eco_paths.rpt``). The estimate and the route agree within 50 ps, and
-every path has margin, so no other spare or tap point was needed:
+``eco_paths.rpt``). Each row is the worst path to its end point from any
+start, so the flop's own feedback and the control reset's one-gate path are
+in the first row. Every path has margin, so no other spare, tap point or
+detour was needed:
 
 .. list-table:: New paths, slack in ps (estimate before routing / routed)
    :header-rows: 1
 
-   * - Path
+   * - Path (worst start)
      - Setup at SS
+     - Hold at SS
      - Hold at FF
-   * - Write into POST_PAUSE (from ``axi_wdata[1]``)
+   * - Into POST_PAUSE (setup from ``axi_awaddr[9]`` through the CONTROL
+       decode, four new stages; hold from ``axi_wdata[1]``)
      - 645.7 / 646.5
+     - 68.7 / 70.0
      - 27.3 / 28.3
    * - POST_PAUSE to ``post_ready_q`` (``ctl_clk`` to ``clk``, 133 um)
      - 746.2 / 794.8
+     - 218.3 / 177.1
      - 69.6 / 43.9
    * - Next state of ``post_ready_q``, two stages longer
      - 110.1 / 142.3
+     - 161.5 / 160.9
      - 73.1 / 73.5
-   * - CONTROL read select into ``rdata_q[1]``
+   * - CONTROL read select into ``rdata_q[1]`` (from ``axi_araddr``)
      - 653.6 / 662.1
+     - 34.1 / 39.1
      - 11.2 / 13.4
    * - POST_PAUSE read-back into ``rdata_q[1]``
      - 2,051.0 / 2,087.0
+     - 212.7 / 176.5
      - 86.6 / 72.9
-   * - Chain into the flop / out of it
-     - 2,223.0 / 2,223.2; 2,042.6 / 2,088.3
-     - 28.7 / 28.7; 74.9 / 64.1
+   * - Chain into the flop
+     - 2,223.0 / 2,223.2
+     - 76.7 / 76.7
+     - 28.7 / 28.7
+   * - Chain out of the flop
+     - 2,042.6 / 2,088.3
+     - 170.9 / 148.1
+     - 74.9 / 64.1
 
-The long net from the flop's QN to the post group (133 um, three loads and
-the next scan input) is the one that H2 warned of. It is driven by the x1
-flop and still has 795 ps of setup slack, because the path has a whole
-``clk`` period. The read select paths start at the AXI inputs, whose hold
-is the tightest (11.2 ps estimated), so every address and valid tap is taken
-behind the port's hold buffers where they exist. No path needed a detour.
+The long net from the flop's QN to the post group (133 um, three gate loads
+and the next scan input) is the one that H2 warned of. Routed, it carries
+12.4 fF of wire and 5.4 fF of pins, and its slew at the far NAND2 is 288 ps
+(rise) at SS and 141 ps at FF, inside the library's limits; the sign-off
+command's electrical check judges it. It still has 795 ps of setup slack,
+because the path has a whole ``clk`` period. Should a later fix load it
+more, the group's free INVx2 can drive the long run from QN, with the post
+group's INV and a NOR2 in place of its NAND2 and INV. The crossing's hold
+at edge 0 (43.9 ps at FF) is what makes the interface's count start at edge
+1: the new value cannot reach ``post_ready_q`` at the edge at which it is
+written.
+
+The estimate read hold up to 25.7 ps better than the route on the 133 um
+net and within 3 ps on the short ones. A later fix therefore takes a tap
+behind a hold buffer, another spare or a detour before routing wherever the
+hold estimate is under 30 ps on a net over 50 um or under 10 ps on a short
+one. Here the read select's estimate (11.2 ps, nets under 30 um) passed
+that rule, and every address and valid tap is already behind the port's
+hold buffers where they exist.
 
 Clock leaf and scan
 ~~~~~~~~~~~~~~~~~~~
 
 The flop takes the control clock leaf ``clknet_leaf_2_ctl_clk``, the leaf of
 the nearest control clock sink (``rdata_q[26]``, 0.8 um). The leaf is not
-gated, its clock is ``ctl_clk`` like every flop the register exchanges data
-with, and the flop's clock arrives at 445.3 ps at SS and 233.6 ps at FF, within
-1 ps of ``rdata_q[1]``, ``rdata_q[26]``, ``rdata_q[27]`` and ``w_data_q[1]``.
+gated and is on ``ctl_clk``, the clock of every register file flop that the
+new register exchanges data with. The flop's clock arrives at 445.3 ps at SS
+and 233.6 ps at FF (late arrival), within 1 ps of ``rdata_q[1]``,
+``rdata_q[26]``, ``rdata_q[27]``, ``w_data_q[1]`` and the control reset
+synchronizer. ``post_ready_q`` on ``clk`` arrives at 410.9 ps at SS and
+257.7 ps at FF; that crossing is timed like every other between the two
+related clocks, with the slack in the table above.
 It is stitched into the top chain right after the nearest chain flop on that
 leaf: ``rdata_q[26]`` now feeds the spare's SI, and the spare's QN feeds
 ``rdata_q[27]``'s SI. Its SE joins ``rdata_q[26]``'s scan enable branch. The
@@ -1362,6 +1394,23 @@ by layer.
 
 Checks
 ~~~~~~
+
+The taps found by random patterns are not a proof by themselves: a wrong
+net with the same signature would show in the equivalence below, which
+compares the whole routed netlist with the patched RTL. ``_12714_``, the old
+next state of ``post_ready_q``, had that flop as its only load, and no copy
+of the register exists (synthesis keeps every register as written). The
+platform's LEF has no antenna rules, so the router adds no diode; the
+sign-off command's antenna check judges the new nets. Equivalence treats
+registers freely (mode replace in the project's proof), so the spare flop is
+matched to ``post_pause_q`` by function, not by name.
+
+``checks/check_eco_def.py`` compares the ECO's DEF with the released one: the
+die, rows, tracks, components (fill included), pins, blockages and the power
+grid's wires and vias (SPECIALNETS) must be unchanged, and only the nets that
+the stage lists may change their wiring, but for a few neighbours that the
+router moves (one in run ``eco-1``). The power grid's vias lie on fix layers,
+so the mask list alone could not see one moved.
 
 Sign-off runs on the ECO top with the locked top limits and a ``[frozen]``
 table that starts at the routed release 1.4 top and keeps the base layers,
