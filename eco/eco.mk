@@ -137,3 +137,13 @@ test-check-eco-def: $(ECO_LAYOUT)/final.odb
 	    echo "check_eco_def passed a moved power via"; exit 1; fi
 	@grep "FAIL SPECIALNETS" $(BUILD)/checks/eco_def/power_via.log
 	@echo "check_eco_def refused a moved power via"
+
+# Map of the used spares and the ECO's wires along the west edge
+$(ECO_BUILD)/reports/eco_map.png: $(ECO_LAYOUT)/final.odb flow/eco_map.py flow/spare_map.py
+	PYTHONPATH=flow $(PYTHON) flow/eco_map.py $(ECO_LAYOUT)/final.def \
+	    $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a fakeram_256x128,--lef $(PLATFORM_DIR)/lef/$(lef).lef) \
+	    --lef $(PART_VIEWS)/prm_part.lef --nets $(ECO_BUILD)/reports/eco_nets.txt \
+	    --used $(ECO_BUILD)/reports/eco_spares.rpt --window 0 0 45 150 --scale 6 --out $@
+
+.PHONY: eco-map
+eco-map: $(ECO_BUILD)/reports/eco_map.png
