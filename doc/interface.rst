@@ -408,7 +408,11 @@ data, and sets POST_PAUSE to bit 1 of its data. The data and strobe are
 those accepted on the write data channel, which may be an earlier edge than
 the address. A write with strobe bit 0 clear leaves POST_PAUSE and FLUSH as
 they are and is answered OKAY. A write of 1 to both FLUSH and POST_PAUSE
-requests the flush and sets the pause at the same edge.
+requests the flush and sets the pause at the same edge. Because every write
+with strobe bit 0 set writes POST_PAUSE, a flush written as 0x1 also ends a
+pause: write 0x3 to flush and keep posts paused. Nothing is written while
+the write channels are idle, whatever the address, data and strobe pins
+show.
 
 ``post_ready`` follows one ``clk`` edge later. Count the ``clk`` edges from
 the one at which a write takes effect (edge 0, which is also a ``ctl_clk``
