@@ -147,3 +147,20 @@ $(ECO_BUILD)/reports/eco_map.png: $(ECO_LAYOUT)/final.odb flow/eco_map.py flow/s
 
 .PHONY: eco-map
 eco-map: $(ECO_BUILD)/reports/eco_map.png
+
+# Mutants of the new logic, each of which the patched bench must catch
+ECO_MUTANT_RUNS := "+test=pause" "+test=registers" "+test=flush" "+test=core_reset" "+test=ctl_reset"
+ECO_MUTANTS = $(PYTHON) tests/mutants/eco_mutants.py --tree $(ECO_TREE) --simulator '$(SIM_RTL_CMD)' \
+    $(foreach run,$(ECO_MUTANT_RUNS),--run $(run))
+
+.PHONY: eco-mutants test-eco-mutants
+eco-mutants: $(ECO_TREE)/.done
+	$(ECO_MUTANTS) --mutants tests/mutants/eco_mutants.json --work $(ECO_BUILD)/mutants
+
+# The check must fail on a mutant that changes nothing
+test-eco-mutants: $(ECO_TREE)/.done
+	@mkdir -p $(ECO_BUILD)
+	@if $(ECO_MUTANTS) --mutants tests/mutants/eco_mutants_noop.json --work $(ECO_BUILD)/mutants_noop \
+	    > $(ECO_BUILD)/mutants_noop.log 2>&1; then echo "eco_mutants passed a mutant that changes nothing"; exit 1; fi
+	@grep "SURVIVED\|FAIL" $(ECO_BUILD)/mutants_noop.log
+	@echo "eco_mutants refused a mutant that changes nothing"
