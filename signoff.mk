@@ -74,6 +74,9 @@ SIGNOFF_STEPS := \
     "$(MAKE) --no-print-directory checks-eco" \
     "$(MAKE) --no-print-directory test-checks-eco" \
     "$(MAKE) --no-print-directory test-check-eco-def" \
+    "$(MAKE) --no-print-directory eco-unit" \
+    "$(MAKE) --no-print-directory eco-mutants" \
+    "$(MAKE) --no-print-directory test-eco-mutants" \
     "$(MAKE) --no-print-directory check-output-path" \
     "$(MAKE) --no-print-directory CHECK_STAGE=final scan-tagus_prm" \
     "$(MAKE) --no-print-directory xprop-tagus_prm" \
@@ -87,7 +90,7 @@ SIGNOFF_STEPS := \
     "$(PYTHON) checks/check_slvt.py $(ECO_LAYOUT)/final.def" \
     "$(PYTHON) checks/check_slvt.py $(ECO_LAYOUT)/final.v"
 
-signoff: handoff
+signoff: handoff gds-tagus_prm eco-tree eco-synth eco-map
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff step: $$step"; \
 	    if ! sh -c "$$step"; then failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \
