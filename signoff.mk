@@ -33,6 +33,7 @@ endef
 define handoff_level
 	@echo "handoff: $(1)"
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) $(3)/logs
+	$(if $(4),cp $(4) $(HANDOFF)/$(1)/$(1).chains.txt)
 	@cp $(3)/layout/final.gds $(HANDOFF)/$(1)/$(1).gds
 	@cp $(3)/layout/final.v $(HANDOFF)/$(1)/$(1).signal.v
 	@cp $(3)/views/$(1).lef $(foreach corner,slow typical fast,$(3)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
@@ -42,13 +43,15 @@ define handoff_level
 	    $(call handoff_session,$(1),sdc.$$mode,HANDOFF_MODE=$$mode,$(3)); \
 	    grep "^handoff_sdc: wrote" $(3)/logs/handoff_sdc.$$mode.log; \
 	done
-	$(PYTHON) flow/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) $(2) --run $(HANDOFF_RUN)
+	$(PYTHON) flow/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) $(2) $(if $(4),--chains) --run $(HANDOFF_RUN)
 endef
 
 # From release 1.5 the top's kit is the ECO top's
+# and holds the chain description that the scan check traces
 handoff: gds-prm_part views-prm_part eco-gds views-eco
 	$(call handoff_level,prm_part,,$(BUILD)/prm_part)
-	$(call handoff_level,tagus_prm,--part prm_part,$(ECO_BUILD))
+	$(MAKE) --no-print-directory scan-eco
+	$(call handoff_level,tagus_prm,--part prm_part,$(ECO_BUILD),$(ECO_CHECKS_OUT)/scan/tagus_prm.chains.txt)
 	@ls -l $(HANDOFF)/prm_part $(HANDOFF)/tagus_prm
 
 # Prove each level's routed netlist against the RTL

@@ -36,7 +36,8 @@ ECO_SCAN_ARGS = $(SCAN_COMMON) --macro-model sim/fakeram_256x128.sv sim/fakeram7
 
 scan-eco:
 	$(call eco_need,$(ECO_CHECK_NETLIST) $(ECO_PART_NETLIST) $(ECO_RELEASE_NETLIST))
-	$(PYTHON) checks/scan_shift.py $(ECO_CHECK_NETLIST) --work $(ECO_CHECKS_OUT)/scan/tagus_prm_eco $(ECO_SCAN_ARGS)
+	$(PYTHON) checks/scan_shift.py $(ECO_CHECK_NETLIST) --work $(ECO_CHECKS_OUT)/scan/tagus_prm_eco $(ECO_SCAN_ARGS) \
+	    --chains-out $(ECO_CHECKS_OUT)/scan/tagus_prm.chains.txt
 
 # Four-state simulation of the patched RTL, with the post pause through each reset
 ECO_XPROP_ARGS = --design $(ECO_DESIGN) $(XPROP_COMMON) --define XPROP_POST_PAUSE

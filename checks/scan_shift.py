@@ -353,8 +353,8 @@ def trace_chains(design, scan_in, scan_out, boxes):
     chains = []
     used = {}
     for port in inputs:
-        chain = {"in": port, "out": None, "flops": [], "boxes": [], "inverted": 0, "inversions": 0, "error": None,
-                 "index": port_index(port), "domains": {}}
+        chain = {"in": port, "out": None, "flops": [], "boxes": [], "order": [], "inverted": 0, "inversions": 0,
+                 "error": None, "index": port_index(port), "domains": {}}
         net = netlist.resolve(port)
         inversions = 0
         while True:
@@ -379,6 +379,7 @@ def trace_chains(design, scan_in, scan_out, boxes):
                     break
                 used[target] = port
                 chain["flops"].append(target)
+                chain["order"].append((target, None))
                 pin, inverting = design.flop_output(target)
                 inversions += inverting
                 net = design.pins[target].get(pin)
@@ -386,6 +387,7 @@ def trace_chains(design, scan_in, scan_out, boxes):
                 instance, pin = target
                 box = boxes[target]
                 chain["boxes"].append((instance, pin, box))
+                chain["order"].append((f"{instance}/{pin}", box))
                 inversions += box["inversions"]
                 net = design.pins[instance].get(box["out_pin"])
             if net is None:
@@ -601,6 +603,29 @@ def report_chains(chains):
 
 
 # Place each used spare flop on its chain
+# Each chain's ends, length and polarity, then its flops from scan in to scan out
+def write_chain_description(path, netlist, chains):
+    lines = [f"# Scan chains of {netlist.name}, traced by checks/scan_shift.py from {netlist.path}",
+             "# chain scan_in scan_out length inversions output"]
+    for chain in chains:
+        output = "inverted" if chain["inverted"] else "true"
+        lines.append(f"chain {chain['index']} {chain['in']} {chain['out']} {chain['length']} "
+                     f"{chain['inversions']} {output}" + (f" error: {chain['error']}" if chain["error"] else ""))
+    lines.append("# chain position element (a block's own chain counts as its length in flops)")
+    for chain in chains:
+        position = 0
+        for element, box in chain["order"]:
+            position += 1
+            if box is None:
+                lines.append(f"{chain['index']} {position} {element}")
+            else:
+                lines.append(f"{chain['index']} {position} {element} block chain of {box['length']} flops")
+                position += box["length"] - 1
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+    log(f"chain description in {path}")
+
+
 def report_used_spares(design, chains, spare_flops, used_spares):
     failed = False
     connected = [name for name in spare_flops
@@ -703,6 +728,8 @@ def main():
     parser.add_argument("--used-spare", action="append", default=[],
                         help="spare flops that a fix has put on a chain, comma separated or repeated")
     parser.add_argument("--reference", help="netlist before the fix, whose chains must match but for the used spares")
+    parser.add_argument("--chains-out", help="file for the chain description: each chain's ends, length, "
+                        "polarity and its flops in shift order")
     parser.add_argument("--period-ns", type=float, default=10.0)
     parser.add_argument("--extra", type=int, default=256, help="edges shifted beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
@@ -756,6 +783,8 @@ def main():
                          and "GCLK" not in model.pins)
     log(f"{len(chains)} chains, {len(scan_flops)} scan flops")
     failed = report_chains(chains)
+    if args.chains_out:
+        write_chain_description(Path(args.chains_out), netlist, chains)
     if used_spares and report_used_spares(design, chains, spare_flops, used_spares):
         failed = True
     log(f"{len(kept)} spare flops left out, {len(spare_chained)} of them on a chain")

@@ -7,9 +7,15 @@ inside it. You place it as a macro, connect its supply straps on M9, and
 balance your clock trees against its insertion delay. The behaviour at its
 ports is given in *Tagus-PRM interface*.
 
-This page describes release 1.4 (run ``signoff-8``, release run
-``release-1.4``). Both levels were laid out afresh for it with the RTL,
-floorplans, outlines and pins of release 1.3. Release 1.4 adds groups of
+This page describes release 1.5 (run ``signoff-9``, release run
+``release-1.5``), which adds the register bit CONTROL.POST_PAUSE as a
+metal-only ECO on the routed release 1.4 top (see "Release 1.5: masks and
+register"). Its cells, their places, the partition, the outline, the pins
+and the power grid are those of release 1.4, and the figures of this page
+are release 1.4's except where a table names run ``signoff-9``. Release 1.4
+(commit 5baeb67, run ``signoff-8``, release run ``release-1.4``) laid both
+levels out afresh with the RTL, floorplans, outlines and pins of release
+1.3. Release 1.4 adds groups of
 spare cells to both levels (see "Spare cells"), and the plane SRAMs now
 receive their clock level with the flops that drive them. Its figures come
 from run ``signoff-8`` unless a table says otherwise. Outline and pins are
@@ -26,8 +32,9 @@ Hand-off kit
 ------------
 
 ``make handoff`` writes the kit into ``build/handoff/``. It holds both levels,
-because the top's netlist and parasitics instantiate ``prm_part``. The
-manifest lists each file of the kit.
+because the top's netlist and parasitics instantiate ``prm_part``. From
+release 1.5 the top's views are those of the ECO top. The manifest lists
+each file of the kit.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +429,7 @@ balanced (see "Clocks"). In release 1.0 only chain 9 did; release 1.1 keeps
 the flops of one clock net together along each chain, and the register
 file now straddles the two western slices.
 
-.. list-table:: Scan chains (project's scan check on the routed netlists of run ``signoff-8``)
+.. list-table:: Scan chains (project's scan check on the routed netlists of run ``signoff-9``)
    :header-rows: 1
 
    * - Chains
@@ -438,9 +445,9 @@ file now straddles the two western slices.
      - 1,477
      - inverted
    * - 9
-     - the top, 1,397 flops on ``clk`` and 80 on ``ctl_clk``
-     - 1,477
-     - inverted
+     - the top, 1,397 flops on ``clk`` and 81 on ``ctl_clk``
+     - 1,478 (release 1.4: 1,477)
+     - true (release 1.4: inverted)
    * - 10
      - the top, ``clk`` only
      - 1,477
@@ -453,8 +460,13 @@ file now straddles the two western slices.
 ``SDFHx1_ASAP7_75t_R`` has only an inverting output, so each flop inverts the
 data it passes on, and a chain of odd length delivers its input inverted. The
 four flops of the two reset synchronizers are in no chain. The scan check
-left out the 310 spare flops (102 at the top and 52 in each partition) and
-found none of them on a chain. It traced every chain in the routed netlists
+left out the 309 unused spare flops (101 at the top and 52 in each
+partition) and found none of them on a chain. The used spare flop
+``spare_axi_02_sdfh_0``, which holds POST_PAUSE, is flop 72 of chain 9,
+between ``u_regfile.rdata_q[26]`` and ``u_regfile.rdata_q[27]``. Every bit
+that enters chain 9 after it arrives one shift later than in release 1.4,
+and the chain's output is no longer inverted, so chain 9's patterns must be
+generated again; the other eleven chains are as in release 1.4. It traced every chain in the routed netlists
 and shifted data through all 12 in simulation, with the lengths and
 polarities above. No test patterns were generated.
 
@@ -590,13 +602,57 @@ scan chains. To use a spare in a metal-only fix:
    in a partition. On M1 only the landing pads of V1 vias change. Cells,
    their places, fill, V0 and everything below, and the power grid on M8
    and M9 stay as released.
-#. In the release's ``[frozen]`` check, list only the spares you used under
-   ``except``.
+#. In the release's ``[frozen]`` check, list nothing under ``except``
+   unless the check reports a spare that the fix used, and then only that
+   spare by name.
 
 A fix with one spare gate on a short net with one load adds up to about
 57 ps at SS to the path it lands on (*Tagus-PRM implementation plan*,
 section "Spare cells"). Long nets, fanout and two-stage fixes add more. Time
 the path before you commit the fix.
+
+Release 1.5 used 14 spares of the top: seven of group ``axi_02`` (among them
+the flop ``sdfh_0``), five of ``axi_01`` and two of ``west_13``, as the plan's
+section "Release 1.5: post pause ECO" lists. Their unused inputs and every
+other spare are still tied off. Near the AXI4-Lite corner the free spares
+now stand farther: the project's spare check on the ECO layout found a
+NAND3 41.3 um, a NOR2 38.9 um, an AO22 28.6 um and an AOI21 28.3 um from
+the farthest logic cell there, beyond the 24 um reach, so a later fix in
+the register file takes cells from ``west_07`` or ``west_14`` and must be
+timed for the longer nets.
+
+Release 1.5: masks and register
+-------------------------------
+
+Release 1.5 changes only metal and via masks of the top. The project's mask
+change list compared the release 1.4 and release 1.5 top GDS layer by layer
+(run ``signoff-9``, ``make check-masks``):
+
+.. list-table:: Masks
+   :header-rows: 1
+
+   * - Layers
+     - Release 1.5
+   * - M2 to M7 and V1 to V6
+     - changed: make these twelve masks again
+   * - M1, V0 and every layer below, M8, V7, V8, M9, pins and labels
+     - unchanged
+   * - The partition ``prm_part``
+     - unchanged
+
+The new bit is CONTROL[1] POST_PAUSE (*Tagus-PRM interface*, section "Post
+pause"). It is held by a spare flop on ``ctl_clk``, and it reaches
+``post_ready``'s register on ``clk`` through a path timed between the two
+related clocks. That path has 43.9 ps of hold slack at FF, on top of the
+clock budgets in "Clocks", so keep ``ctl_clk`` and ``clk`` aligned at the
+block's pins as those budgets say. Apply the control reset at power-up with
+or before the first release of the core reset: POST_PAUSE has no reset of
+its own, and ``post_ready`` is unknown until the control reset has acted.
+Software that flushes while posts are paused writes 0x3 to CONTROL, since a
+flush written as 0x1 also ends the pause.
+
+No port, pin, timing arc or budget of the block changes. The top's Liberty
+views of release 1.5 were written from the ECO layout.
 
 Estimates
 ---------

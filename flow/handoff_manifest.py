@@ -34,7 +34,7 @@ def digest(path):
     return sha.hexdigest()[:16]
 
 
-def contents(level, part):
+def contents(level, part, chains):
     files = [
         (f"{level}.gds", "Final layout with fill, the cells' own layouts"
          + (f" and the {part} layout in every copy" if part else "")),
@@ -52,6 +52,9 @@ def contents(level, part):
         (f"{level}.func.sdc", "Constraints of the function mode, plain SDC in ps"),
         (f"{level}.shift.sdc", "Constraints of the scan shift mode, plain SDC in ps"),
     ]
+    if chains:
+        files.append((f"{level}.chains.txt", "Scan chains: each chain's ports, length and output polarity,"
+                      " and its flops in shift order, traced from the routed netlist"))
     return files
 
 
@@ -61,10 +64,11 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--part", help="hardened partition that the level holds")
     parser.add_argument("--run", required=True)
+    parser.add_argument("--chains", action="store_true", help="the kit holds a scan chain description")
     args = parser.parse_args()
 
     folder = Path(args.folder)
-    files = contents(args.level, args.part)
+    files = contents(args.level, args.part, args.chains)
     missing = [name for name, _ in files if not (folder / name).is_file()]
     if missing:
         sys.exit(f"handoff_manifest: missing {', '.join(missing)} in {folder}")
