@@ -97,11 +97,128 @@
    // Drive and sample at the falling edge. Verilator commits the
    // non-blocking writes of a timed process before the clocked logic of the
    // same edge, so inputs driven at the rising edge would race the DUT.
-@@ -443,6 +509,145 @@
+@@ -443,6 +509,263 @@
    time         ar_time_seen;
    time         start_time;
    int          start_requests;
 +  int          start_changes;
++
++  // Show a write on the pins of the idle write channels, after the drivers
++  // and the model of the same falling edge, for whole ctl_clk cycles
++  task automatic ghost_pins(input int cycles, input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
++    repeat (cycles) begin
++      #2;
++      if (axi_awvalid !== 1'b1) begin
++        axi_awaddr = addr;
++      end
++      if (axi_wvalid !== 1'b1) begin
++        axi_wdata = data;
++        axi_wstrb = strb;
++      end
++      @(negedge ctl_clk);
++    end
++  endtask
++
++  // POST_PAUSE changes only at a write handshake, whatever the idle pins show
++  task automatic check_pause_pins();
++    logic [31:0] ghost;
++    logic [11:0] unaligned[3] = '{12'h009, 12'h00A, 12'h00B};
++    time write_edge;
++    for (int round = 0; round < 2; round++) begin
++      $display("[%0t] post pause %0d against write pins with the valids low", $time, round);
++      expect_write(12'h008, {30'b0, round[0], 1'b0}, 4'h1, OKAY);
++      ghost = {30'h3FFF_FFFF, ~round[0], 1'b0};
++      start_changes = pause_changes;
++      ghost_pins(6, 12'h008, ghost, 4'h1);
++      ghost_pins(2, 12'h008, ghost, 4'hF);
++      expect_read(12'h008, {30'b0, round[0], 1'b0}, OKAY);
++
++      // Address first, the data pins showing the write with wvalid low
++      expect_write(12'h00C, ghost, 4'hF, OKAY);
++      fork
++        send_aw(12'h008);
++        ghost_pins(6, 12'h008, ghost, 4'h1);
++      join
++      fork
++        send_w(ghost, 4'h1);
++        ghost_pins(2, 12'h008, ghost, 4'h1);
++      join
++      take_b(0, resp, b_time);
++      if (resp != OKAY || pause_changes != start_changes + 1 || (post_pause ? pause_rise_time : pause_fall_time) != w_time) begin
++        fail($sformatf("address-first write: bresp %0d, %0d changes, post_pause changed at %0t, W taken at %0t",
++                       resp, pause_changes - start_changes, post_pause ? pause_rise_time : pause_fall_time, w_time));
++      end
++      expect_write(12'h008, {30'b0, round[0], 1'b0}, 4'h1, OKAY);
++
++      // Data first, the address pins showing CONTROL with awvalid low
++      start_changes = pause_changes;
++      fork
++        send_w(ghost, 4'h1);
++        ghost_pins(6, 12'h008, ghost, 4'h1);
++      join
++      fork
++        send_aw(12'h008);
++        ghost_pins(2, 12'h008, ghost, 4'h1);
++      join
++      take_b(0, resp, b_time);
++      if (resp != OKAY || pause_changes != start_changes + 1 || (post_pause ? pause_rise_time : pause_fall_time) != aw_time) begin
++        fail($sformatf("data-first write: bresp %0d, %0d changes, post_pause changed at %0t, AW taken at %0t",
++                       resp, pause_changes - start_changes, post_pause ? pause_rise_time : pause_fall_time, aw_time));
++      end
++      expect_write(12'h008, {30'b0, round[0], 1'b0}, 4'h1, OKAY);
++
++      // Data first into SCRATCH, the address pins showing CONTROL before it
++      start_changes = pause_changes;
++      fork
++        send_w(ghost, 4'h1);
++        ghost_pins(6, 12'h008, ghost, 4'h1);
++      join
++      send_aw(12'h00C);
++      take_b(0, resp, b_time);
++      if (resp != OKAY || pause_changes != start_changes) begin
++        fail($sformatf("SCRATCH write with CONTROL on the address pins: bresp %0d, %0d POST_PAUSE changes",
++                       resp, pause_changes - start_changes));
++      end
++
++      // Unaligned CONTROL offsets are refused and change nothing
++      start_requests = flush_requests;
++      foreach (unaligned[u]) begin
++        expect_write(unaligned[u], ghost, 4'h1, SLVERR);
++        expect_write(unaligned[u], ghost | 32'h1, 4'hF, SLVERR);
++      end
++      if (pause_changes != start_changes || flush_requests != start_requests) begin
++        fail("an unaligned CONTROL write changed POST_PAUSE or requested a flush");
++      end
++      expect_read(12'h008, {30'b0, round[0], 1'b0}, OKAY);
++    end
++
++    // A write accepted at the second edge after ctl_rst_n falls, undone at the third
++    $display("[%0t] post pause written at the second edge of a control reset", $time);
++    expect_write(12'h008, 32'h0, 4'h1, OKAY);
++    @(negedge ctl_clk);
++    #300;
++    ctl_rst_n = 1'b0;
++    @(negedge ctl_clk);
++    axi_awvalid = 1'b1;
++    axi_awaddr = 12'h008;
++    axi_wvalid = 1'b1;
++    axi_wdata = 32'h0000_0002;
++    axi_wstrb = 4'h1;
++    @(posedge ctl_clk);
++    write_edge = $time;
++    @(negedge ctl_clk);
++    axi_awvalid = 1'b0;
++    axi_wvalid = 1'b0;
++    repeat (3) @(negedge ctl_clk);
++    if (pause_rise_time != write_edge || pause_fall_time != write_edge + CTL_PERIOD || post_pause !== 1'b0) begin
++      fail($sformatf("post_pause rose at %0t and fell at %0t, write at the second edge %0t", pause_rise_time,
++                     pause_fall_time, write_edge));
++    end
++    #300;
++    ctl_rst_n = 1'b1;
++    repeat (3) @(negedge ctl_clk);
++    expect_read(12'h008, 32'h0, OKAY);
++  endtask
 +
 +  // POST_PAUSE at the register file's port
 +  task automatic check_post_pause();
@@ -223,6 +340,7 @@
 +    expect_read(12'h008, 32'h2, OKAY);
 +    expect_write(12'h008, 32'h0, 4'h1, OKAY);
 +    expect_read(12'h008, 32'h0, OKAY);
++    check_pause_pins();
 +    $display("[%0t] post_pause compared in %0d cycles, %0d changes", $time, pause_checks, pause_changes);
 +    if (pause_checks < 100) begin
 +      fail("post_pause compared in too few cycles");
@@ -243,7 +361,7 @@
  
    initial begin
      fork
-@@ -649,6 +854,7 @@
+@@ -649,6 +972,7 @@
      if (flush_requests != start_requests) begin
        fail("flush_req raised without FLUSH and wstrb[0]");
      end
@@ -251,7 +369,7 @@
  
      // Flush handshake
      $display("[%0t] flush handshake", $time);
-@@ -782,6 +988,9 @@
+@@ -782,6 +1106,9 @@
      end
      expect_read(12'h00C, 32'h0FEE_D1E5, OKAY);
  
