@@ -411,7 +411,10 @@ covers it. A row whose test or run has not been made yet says so.
      - The plan states the assumptions, and the plan and the integration
        notes say that such a fix must be timed before it is made. The reach
        is unchanged.
-     - Not covered by a test. Open until a fix is made.
+     - Closed in release 1.5: the post pause ECO estimated every new path
+       from placement and timed it routed, the 133 um net and the two-stage
+       fixes included (run ``eco-1``; plan, section "Release 1.5: post pause
+       ECO").
    * - H3
      - Hanging a spare flop on the nearest clock leaf can pick a gated
        leaf, the other clock, or a leaf tens of picoseconds early, and a
@@ -420,15 +423,19 @@ covers it. A row whose test or run has not been made yet says so.
      - The plan and the integration notes pick the leaf by clock, clock
        gate and arrival, and ask for a hold check at FF with the spare
        inverters as the only delay cells.
-     - Not covered by a test. Open until a fix that uses a spare flop is
-       made.
+     - Closed in release 1.5: the used flop hangs on an ungated control
+       clock leaf within 1 ps of its partners, and every path into and out
+       of it meets hold at FF (28.3 ps at least, run ``eco-1``; the sign-off
+       command's slack check in run ``signoff-9``).
    * - H4
      - ``except = ["spare*"]`` in a later ``[frozen]`` check would let a
        fix move, resize or remove any spare, which is a base-layer change.
      - medium
      - The plan says that a metal-only release excepts only the spares its
-       fix uses, by name.
-     - The next release's ``[frozen]`` check.
+       fix uses, by name, and only where the check reports them.
+     - Closed in release 1.5: the ECO's ``[frozen]`` check keeps the base
+       layers with nothing excepted, and passed (runs ``eco-1`` and
+       ``signoff-9``).
    * - H5
      - One tie cell drives 33 pins of its group. A fanout or capacitance
        limit could fail, and cutting one pin off a tie net that the router
@@ -438,7 +445,10 @@ covers it. A row whose test or run has not been made yet says so.
        check holds every spare input that the fix does not use on its tie
        cell.
      - Run ``signoff-8``: the sign-off command's electrical checks pass at
-       both levels. The floorplan check on the fix's layout.
+       both levels. Closed in release 1.5: the three tie nets that lost pins
+       were routed again, and the spare check on the ECO layout holds every
+       unused input on its tie net and every used one off it, and refuses
+       two bad DEFs (``make check-spares-eco``, ``make test-checks-eco``).
    * - H6
      - Tied spare flop clocks could be reported as unclocked registers or
        unconstrained endpoints, and CI stopped before the spares stage.
@@ -475,7 +485,10 @@ covers it. A row whose test or run has not been made yet says so.
        updated. Unused spare flops are left out of the chain check by
        prefix.
      - The floorplan check in run ``signoff-8`` (spare flops off the
-       chains, every other flop on them). The next fix's scan shift.
+       chains, every other flop on them). Closed in release 1.5: the used
+       flop is stitched into chain 9, the scan shift check counts it and
+       compares every chain with release 1.4, and the hand-off kit holds
+       the chain description (``make scan-eco``).
    * - H10
      - Smaller points: RVT tie and flops beside LVT gates; spare flops not
        don't-touch; the region minimums not derived; the hold cell share's
@@ -505,7 +518,8 @@ covers it. A row whose test or run has not been made yet says so.
        that such a transfer is discarded.
      - medium
      - The interface's control reset row states this outcome.
-     - Open: no bench run makes this case.
+     - The bench's ``ctl_reset`` run, with writes of 1 and 0 at the second
+       edge, and the register file unit bench.
    * - J3
      - The interface gave the second ``ctl_clk`` edge for the reset taking
        hold and the third for POST_PAUSE clearing.
@@ -529,7 +543,8 @@ covers it. A row whose test or run has not been made yet says so.
      - The interface gives the flush's count (readies low right after edge
        2) and says that one post may then be accepted at edge 2 and is
        completed by the flush.
-     - Open: no bench run makes this case.
+     - The bench's ``flush`` run, in three write orders, and a check in
+       every run that both readies are low from edge 2 after a flush write.
    * - J6
      - "Sets POST_PAUSE to ``axi_wdata[1]``" could be read as the pins at the
        address's edge, while the data may have been accepted earlier.

@@ -288,3 +288,23 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 1,893 / 3,529
      - `release-1.4 <release-1.4.rst>`_
+   * - eco-1
+     - top
+     - trial builds of the post pause ECO on the routed release 1.4 top: taps, spares, routing of 37 nets, layout checks of sign-off
+     - +88.9 (sign-off, layout checks only), new paths +142.3 at least
+     - 0
+     - +4.5 (FF, sign-off), new paths +13.4 at least
+     - none
+     - 0 (router), 0 (drc)
+     - 3,529 (no cell changed)
+     - `eco-1 <eco-1.rst>`_
+   * - signoff-9
+     - top
+     - whole sign-off of record of release 1.5 (post pause ECO), SIGNOFF PASS with [frozen] on release 1.4; power 210.77 mW
+     - +88.9 (sign-off), +81.7 (flat)
+     - 0
+     - +4.5 (FF, sign-off), +4.2 (flat)
+     - none
+     - 0 (router), 0 (drc)
+     - 3,529 (no cell changed)
+     - `signoff-9 <signoff-9.rst>`_

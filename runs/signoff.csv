@@ -38,6 +38,26 @@ tagus_prm,setup_slack_ns,0.088931
 tagus_prm,synth_cells,12300
 tagus_prm,timed_endpoints,25940
 tagus_prm,wire_length_um,304320
+tagus_prm_eco,bench_clear_cycles,64
+tagus_prm_eco,bench_cycles,12201
+tagus_prm_eco,bench_hdr_latency_cycles,9
+tagus_prm_eco,bench_match_rate_mps,166.7
+tagus_prm_eco,bench_miss_rate_mps,833.3
+tagus_prm_eco,bench_window_end_ns,9709.8
+tagus_prm_eco,bench_window_start_ns,2509.8
+tagus_prm_eco,cell_area_um2,3528.77
+tagus_prm_eco,core_area_um2,173059
+tagus_prm_eco,die_area_um2,174889
+tagus_prm_eco,excepted_endpoints,8
+tagus_prm_eco,exceptions,10
+tagus_prm_eco,hold_slack_ns,0.004532
+tagus_prm_eco,max_delays_ns,13.6
+tagus_prm_eco,period_ns,1.2
+tagus_prm_eco,power_mw,210.771
+tagus_prm_eco,setup_slack_ns,0.088931
+tagus_prm_eco,synth_cells,12575
+tagus_prm_eco,timed_endpoints,25944
+tagus_prm_eco,wire_length_um,304600
 tagus_prm_result_reset,bench_clear_cycles,64
 tagus_prm_result_reset,bench_cycles,12201
 tagus_prm_result_reset,bench_hdr_latency_cycles,9

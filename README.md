@@ -9,97 +9,107 @@ the ingress, scheduler, block allocator, oldest-block select, four 256x128
 descriptor SRAMs, the result queue and an AXI4-Lite register file. It is built
 on ASAP7 with RVT and LVT cells only (no SLVT), at 833 MHz.
 
-<img src="runs/images/tagus_prm_spares_signoff_8.png" width="260" alt="tagus_prm with its spare cells in red, release 1.4, run signoff-8">
+<img src="runs/images/tagus_prm_eco_1.png" width="200" alt="west edge of tagus_prm after the release 1.5 ECO, runs eco-1 and signoff-9 (same layout): used spares dark red, ECO wires blue">
 
-**Release 1.4 is commit 5baeb67** (run `release-1.4`, recorded in `runs/release-1.4.rst`). It adds
-spare cells to both levels' base layers, so that a logic fix found after the
-base masks are made can be made in the metal and via layers alone. Every
-partition holds 26 groups and the top 51, each of fourteen tied-off cells
-(two inverters, two NAND2, two NOR2, a NAND3, an AOI21, an OAI21, an AO22
-and an XOR2 in LVT, two RVT scan flops and a tie cell), spread so that every
-logic cell stands within 24 um of a spare of each type
-(*Tagus-PRM implementation plan*, section "Spare cells"; *Tagus-PRM
-integration notes*, section "Spare cells", for how a fix uses them). The RTL,
-the bench, the outlines, pins and floorplans are those of release 1.3. The
-plane SRAMs are no longer clocked ahead of their driving flops, which the
-plan now shows they do not need.
+**Release 1.5** (run `release-1.5`, recorded in `runs/release-1.5.rst`, names its commit). It
+adds one register bit, CONTROL[1] POST_PAUSE, which holds `post_ready` low
+while it is 1 (*Tagus-PRM interface*, section "Post pause"). The change is a
+metal-only ECO on the routed release 1.4 top: 14 of its spare cells (groups
+`axi_02`, `axi_01` and `west_13`) make the register, its read-back and the
+gating of the post ready register, and no cell is added, removed, moved or
+resized. The ports, pins, outline, partition and power grid are those of
+release 1.4. Twelve top masks change, M2 to M7 and V1 to V6; M1, V0 and
+everything below, M8, M9 and the partition do not (*Tagus-PRM integration
+notes*, section "Release 1.5: masks and register"). Scan chain 9 now holds
+the register's flop, so it is 1,478 flops long with a true output.
 
-Earlier releases build from their commits: release 1.3 is commit 0f28b45
-(run `release-1.3`), release 1.2 is commit 1f0391e (run `release-1.2`;
-`git checkout 1f0391e && make gds-eco` gives the ECO's top), release 1.1 is
-commit 954f4aa (run `release-1.1`) and release 1.0 is commit 7e587e4 (run
-`release-1.0`). On each, `make signoff` rebuilds and signs off that release.
+The release 1.4 RTL, bench and scripts are unchanged, so `make` still builds
+both release 1.4 layouts. The RTL and bench changes are patches in `eco/`
+that make applies to a copy in `build/eco`, and the ECO is a scripted stage
+on the routed release 1.4 top (`make eco-gds`; *Tagus-PRM implementation
+plan*, section "Release 1.5: post pause ECO").
 
-**Status: both levels are signed off.** The sign-off command says SIGNOFF
-PASS on the partition (29 checks) and on the top (30 checks) in run
-`signoff-8`, with both power goals met, and the project's own checks passed
-on the same layouts. The release bars pass on the partition (30 checks) and
-on the top (31 checks), in run `signoff-8` and again in run `release-1.4`
-from a fresh clone of 5baeb67, where `make signoff` rebuilt both levels to
-the same GDS with no failed step.
+Earlier releases build from their commits: release 1.4 is commit 5baeb67
+(run `release-1.4`), release 1.3 is commit 0f28b45 (run `release-1.3`),
+release 1.2 is commit 1f0391e (run `release-1.2`; `git checkout 1f0391e &&
+make gds-eco` gives its ECO top), release 1.1 is commit 954f4aa (run
+`release-1.1`) and release 1.0 is commit 7e587e4 (run `release-1.0`). On
+each, `make signoff` rebuilds and signs off that release.
 
-What release 1.4 closed, and what stays open:
+**Status: every level is signed off.** The sign-off command says SIGNOFF
+PASS on the ECO top (31 checks, configuration
+`signoff/tagus_prm_eco.toml`) in run `signoff-9`, with its `[frozen]` check
+on the routed release 1.4 top, no cell added, removed, moved or resized, and
+the power and area goals met. The partition and the release 1.4 top keep
+their release 1.4 sign-off (run `signoff-8`), and `make signoff` runs the
+sign-off command on all three. The release bars pass on all three in run
+`release-1.5`, from a fresh clone, where `make signoff` rebuilt everything to
+the same GDS as run `signoff-9`.
 
-- Closed: the plane SRAM lead. The plan asked for 30 to 60 ps; the paths
-  that a lead serves need none. With the SRAMs clocked level with their
-  drivers (-7.7 to +6.3 ps at SS), the worst SRAM read path has +552.4 ps
-  of setup slack at SS and hold repair closes the SRAM inputs at +19.3 ps at
-  FF (run `signoff-8`, `make report-gates-prm_part`). The plan's figure was
-  corrected, and the partition's tree is shorter for it.
-- Closed: the descriptor store's port contract. A checker bound to the
-  store's ports holds a post's fields, the spacing of posts and the rule
-  that no block is read in its write cycle, on the real scheduler in CI,
-  and refuses three planted faults (*Tagus-PRM verification*, section
-  "Descriptor store ports").
-- Open: the spares' reach of 24 um assumes a one-load, short-net fix with
-  one spare stage. Longer nets, fanout and two-stage fixes must be timed
-  before a fix is made, and the reach is held at detailed placement and
-  only reported on the final layouts (design review, H2 and H7). The spare
-  mix has no TIEHI, AND2 or OR2 (H8).
+What release 1.5 closed, and what stays open:
+
+- Closed: the design review rows that waited for the first fix. The new
+  paths were estimated from placement and timed routed, the 133 um net and
+  the two-stage fixes included (H2); the used flop hangs on an ungated
+  control clock leaf within 1 ps of its partners and meets hold at FF (H3);
+  the `[frozen]` check excepts nothing (H4); the spare check holds every
+  unused spare input on its tie net and every used one off it (H5); the
+  used flop is on chain 9 and the kit's chain description says so (H9).
+- Closed: the seventh design review (J1 to J13) of the ECO plan and the
+  interface, answered in both before the sign-off of record.
+- Open: the bench does not check that `post_ready` is unknown before any
+  control reset, does not write the pause at the edges around the end of a
+  flush (only around the end of the plane clear), and does not release the
+  control reset before the core reset at power-up.
+- Open: POST_PAUSE has no reset at power-up but the control reset, so the
+  control reset must be applied at power-up with or before the core reset
+  (J1); the integration notes say so.
+- Open: the free spares near the AXI4-Lite corner now stand up to 41.3 um
+  from the farthest logic cell there (NAND3), beyond the 24 um reach; a
+  later fix in the register file takes cells from farther groups (H7, H8).
+- Open: hold margins are thin at the top (+4.5 ps, flat +4.2 ps at FF), as
+  in releases 1.3 and 1.4.
 - Open: the top counts each partition at partition 0's power on the
-  workload, so its 210.77 mW holds four copies of 47.04 mW although
-  partitions 2 and 3 take no posts there; the figure is an upper bound.
-- Open: the top's west strip is 28 um, set by the logic that gathers at the
-  centre channel's mouth; the mouth carries 417 nets on 577 tracks (72%), so
-  the layout has little routing margin left there (plan, section "Top"). No
-  spare stands in the mouth.
-- Open: two mutants survive at the top, the same as in releases 1.1 to 1.3.
-  Neither changes any output, for the reasons given in *Tagus-PRM
-  verification*, section "Coverage and mutants". The partition's two control
-  survivors (plane 7's and plane 5's `targeted` stuck at 1) are caught by a
-  bench of the partition at its own ports, which counts for mutants but not
-  at a release, where the partition's figure stays 18 of 20.
-- Open: the bench's assertions, the SRAM clock rule benches and the
-  descriptor store's port checker run in CI, not in sign-off's own bench
-  runs, so a stuck-open SRAM clock gate is seen only there.
+  workload, so its power holds four copies of 47.04 mW although partitions
+  2 and 3 take no posts there; the figure is an upper bound.
+- Open: the top's west strip is 28 um, and the centre channel's mouth
+  carries 417 nets on 577 tracks (72%).
+- Open: two mutants survive at the top, the same as in releases 1.1 to 1.4
+  (*Tagus-PRM verification*, section "Coverage and mutants").
+- Open: the bench's assertions, the SRAM clock rule benches, the descriptor
+  store's port checker and the mutant check of the new logic run in CI and
+  `make signoff`, not in sign-off's own bench runs.
 - Open: no LVS was run on the hand-off kit's LVS netlist, and the checks
   listed under "Not checked" in *Tagus-PRM integration notes* were not run.
-- Open: the design has 100,706 placed instances without fill and spares
-  (4 x 17,767 in the partitions and 29,638 at the top, taps included), and
-  2,170 spare cells besides, against the statement's figure of about
-  114,000, because the state lives in the SRAMs and `ENTRIES` is at its
-  largest setting.
-- The top's sign-off DRC took 1,002 s of the 18 min 6 s whole run in run
-  `signoff-8`.
+- Open: the design has 100,706 placed instances without fill and spares,
+  and 2,170 spare cells besides (14 of them now used), against the
+  statement's figure of about 114,000, because the state lives in the SRAMs
+  and `ENTRIES` is at its largest setting.
 
 **RTL freeze:** declared at commit 292328f. Later RTL changes need a reason
-from a report, a review or a failing test, and a run record; release 1.4
-changes no RTL.
+from a report, a review or a failing test, and a run record. Release 1.5's
+RTL change is the patch `eco/rtl.patch`, asked for by its work order, and
+`rtl/` stays as in release 1.4.
 
 ## Targets
 
 Figures come from the sign-off command's report of the run named, at SS with
-5% OCV, except where the run says otherwise.
+5% OCV, except where the run says otherwise. Run `signoff-9` signed off the
+release 1.5 top; the partition's figures, and the top's where the ECO leaves
+them as they were, are those of run `signoff-8`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 833 MHz (1.2 ns) | setup slack +115.6 ps (partition), +88.9 ps (top), +81.7 ps flat; hold +11.0 ps and +4.5 ps at FF, +4.2 ps flat | signoff-8 |
-| Power on the workload | partition at most 48.5 mW, top at most 217.0 mW (release bars 50.0 and 228.0) | 47.04 mW partition, 210.77 mW top (release 1.3: 47.01 and 210.63) | signoff-8 |
+| Core clock | 833 MHz (1.2 ns) | setup slack +115.6 ps (partition, signoff-8), +88.9 ps (top), +81.7 ps flat; hold +11.0 ps and +4.5 ps at FF, +4.2 ps flat | signoff-9 |
+| Power on the workload | partition at most 48.5 mW, top at most 217.0 mW (release bars 50.0 and 228.0) | 47.04 mW partition (signoff-8), 210.77 mW top | signoff-9 |
+| Metal-only ECO | no cell added, removed, moved or resized; base layers, ports, pins and outline as released | 0, 0, 0, 0; `[frozen]` passed with nothing excepted, 38 nets rewired, 280.3 um of wire added | signoff-9 |
+| Masks changed | none below the fix layers (M1 to M7, V1 to V6) | M2 to M7 and V1 to V6; M1 and every base layer unchanged | signoff-9 |
+| New paths of the ECO | setup and hold met, with spares and metal only | worst +142.3 ps setup at SS, +13.4 ps hold at FF (extracted); estimates before routing +110.1 and +11.2 ps | eco-1 |
 | SRAM clock gate enables | setup and hold met | worst +227.1 ps setup at SS, +103.9 ps hold at FF (flow's extracted timing) | signoff-8 |
-| Posted-and-matched rate | at least 166 M/s | 166.7 M/s | signoff-8, bench run `workload` |
-| Unmatched header rate | at least 830 M/s | 833.3 M/s | signoff-8, bench run `miss_rate` |
-| Header-to-result latency | at most 9 cycles | 9 cycles | signoff-8, bench run `latency` |
-| SLVT instances | 0 | 0 in both levels' final netlist and DEF | signoff-8 |
+| Posted-and-matched rate | at least 166 M/s | 166.7 M/s, POST_PAUSE at 0 | signoff-9, bench run `workload` |
+| Unmatched header rate | at least 830 M/s | 833.3 M/s | signoff-9, bench run `miss_rate` |
+| Header-to-result latency | at most 9 cycles | 9 cycles | signoff-9, bench run `latency` |
+| SLVT instances | 0 | 0 in both levels' final netlist and DEF, and the ECO top's | signoff-9 |
 | Partition utilization | 54% at floorplan | 53.99% | prm_part-place-1 |
 | Partition aspect ratio | 1:1 to 1:2 | 1:1.77 (134.0 x 237.3 um core) | prm_part-place-1 |
 | Partition outline | at most 32,700 um2 | 32,616 um2 (136.2 x 239.5 um die) | signoff-8 |
@@ -114,10 +124,11 @@ Figures come from the sign-off command's report of the run named, at SS with
 | Static IR drop | at most 3% per rail (1% partition, 2% top) | 0.21% partition, 1.02% top | signoff-8 |
 | Hold buffers | under 10% of cell area | 1.38% partition, 2.02% top (872 hold and port delay cells, 71.3 of 3,528.8 um2) | signoff-8 |
 | Port registers | within 30 ps of one arrival per clock | 13.1 ps top core clock (flat); sign-off 14.6 ps, bar 60 ps | signoff-8 |
-| Coverage | 90% of lines and branches | 100% and 99.5% (top), 100% and 100% (partition) | signoff-8 |
+| Coverage | 90% of lines and branches | 100% and 99.5% (patched top), 100% and 100% (partition, signoff-8) | signoff-9 |
+| Mutants of the new logic | every one caught | 14 of 14, by the patched bench | signoff-9 |
 | Result data outputs after reset | 0 until the first result | 0 in every cycle checked, in all twelve bench runs and the four-state simulation | signoff-8 |
-| Spare cells | spread over both levels' logic, tied off | 26 groups in each partition and 51 at the top, every logic cell within 24 um of each type (20.7 um at most) | signoff-8 |
-| Equivalence | routed netlists equal to the RTL, no don't-care | both levels, spares in the netlists, in sign-off and in the project's proof with every x free | signoff-8 |
+| Spare cells | spread over both levels' logic, tied off | 26 groups in each partition and 51 at the top, every logic cell within 24 um of each type (20.7 um at most, signoff-8); release 1.5 uses 14 of the top's, and every unused input stays tied | signoff-9 |
+| Equivalence | routed netlists equal to the RTL, no don't-care | both levels, spares in the netlists, in sign-off and in the project's proof with every x free; the ECO top against the patched RTL, the used spare flop matched to `post_pause_q` | signoff-8, signoff-9 |
 
 ## Building and testing
 
@@ -140,8 +151,11 @@ lays the partition out from synthesis through detailed placement, spare
 cells included, and then runs the project checks on their bad inputs, the
 floorplan, scan and spare check of that placement, the equivalence proof of
 its netlist against the RTL, the sign-off command's early checks on the
-partition's placement and on the synthesized top, and the sign-off
-command's function checks on the partition. The top's early checks use
+partition's placement and on the synthesized top, the sign-off command's
+function checks on the partition, and for release 1.5 the sign-off
+command's lock, design and bench checks on the ECO configuration, the
+patched register file bench, the mutant check of the new logic with its
+no-op case, and the mask check's small cases. The top's early checks use
 partition views written from the placement, because they judge
 constraints, not slack.
 Each step prints its time (`ci step: NAME N s`).
@@ -151,13 +165,17 @@ Each step prints its time (`ci step: NAME N s`).
 | `make place-prm_part`, `make place-tagus_prm` | synthesis to detailed placement for each level |
 | `make equiv-prm_part` | placed partition netlist against the RTL |
 | `make gds-prm_part`, `make gds-tagus_prm` | clock tree, routing, fill and GDS of each level |
-| `make handoff` | the hand-off kit of both levels in `build/handoff/`: GDS, LEF, Liberty at three corners, signal and LVS netlists, SPEF, stand-alone SDC and a manifest (see *Tagus-PRM integration notes*) |
+| `make handoff` | the hand-off kit in `build/handoff/` of the partition and the ECO top: GDS, LEF, Liberty at three corners, signal and LVS netlists, SPEF, stand-alone SDC, the top's scan chain description and a manifest (see *Tagus-PRM integration notes*) |
 | `make handoff-timing` | times the kit in `sta` with no sign-off installation and compares with the sign-off report, within 3 ps |
 | `make report-strips` | cells and vertical routes in each strip of the top, and the nets through the centre channel's mouth |
 | `make report-hold-cells` | the top's hold and port delay cells by the paths they serve, with the inputs' worst hold and setup |
-| `make test-bench` | the top-level bench's fifteen runs with its assertions |
+| `make test-bench` | the release 1.4 top-level bench's fifteen runs with its assertions |
 | `make mutant-compare` | the two surviving mutants beside the real design in all bench runs (outside CI) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on both levels, and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the release 1.5 ECO on the release 1.4 top, the sign-off command on the partition, the release 1.4 top and the ECO top, and the project's own checks |
+| `make eco-tree`, `make eco-bench`, `make eco-unit` | the patched sources in `build/eco`, and their bench and register file bench in the simulator |
+| `make eco-gds`, `make eco-map` | the ECO on the routed release 1.4 top (tap search, spare rewiring, routing of the changed nets), its GDS, and a map of the used spares and new wires |
+| `make equiv-final-eco`, `make eco-mutants` | the ECO's routed netlist against the patched RTL, and the mutants of the new logic against the patched bench |
+| `make check-masks`, `make check-eco-def`, `make checks-eco` | the mask change list, the ECO's DEF against the released one, and the scan, four-state, flat timing, output path, hold cell and spare checks on the ECO top |
 | `make model` | both Murphi models (outside CI; `make setup-model` installs the checker) |
 | `make test-unit` | unit benches of the partition, register file and top, the SRAM clock rule benches with their faulty gates, and the descriptor store's port checker with its planted faults |
 | `make report-gates-prm_part`, `make report-gates-tagus_prm` | enable slack of each SRAM clock gate, each SRAM's lead over its driving flops, and the slack of its read data and inputs |
@@ -180,3 +198,5 @@ Each step prints its time (`ci step: NAME N s`).
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | plan, interface, integration notes, verification and design review |
 | `runs/` | table of runs and a record of each run that decided something |
+| `eco/` | release 1.5: the RTL and bench patches and the make rules of the ECO |
+| `designs/` | the design descriptions that the sign-off command reads, the ECO's naming the patched copy |
