@@ -300,7 +300,7 @@ Area is standard-cell area without macros.
      - `eco-1 <eco-1.rst>`_
    * - signoff-9
      - top
-     - whole sign-off of record of release 1.5 (post pause ECO), SIGNOFF PASS with [frozen] on release 1.4; power 210.77 mW
+     - whole sign-off of record of release 1.5 (post pause ECO), SIGNOFF PASS with [frozen] on release 1.4, and the release bars; power 210.77 mW
      - +88.9 (sign-off), +81.7 (flat)
      - 0
      - +4.5 (FF, sign-off), +4.2 (flat)

@@ -22,6 +22,14 @@ and the release bars on the ECO top.
    PASS  goals        10 of 10 items passed, 0 s
    figures: ... power_mw=210.77 period_ns=1.2 setup_slack_ns=0.088931 hold_slack_ns=0.004532 timed_endpoints=25944 ...
 
+The release bars on the same layout, run next (``--release``, with CI running
+beside it, so its time is longer):
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS tagus_prm_eco: 32 passed; not applicable: antenna, rebuilt    (30 min 6 s)
+
 The ``[frozen]`` check started at the routed release 1.4 top
 (``build/tagus_prm/layout/final.def``) and kept the base layers, ports,
 pins, pin order and outline with nothing excepted. Its figures and the
