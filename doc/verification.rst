@@ -345,3 +345,55 @@ The target is not part of CI.
 ``make mutant-compare-case`` runs the same script on a mutant that the bench
 catches (``tests/mutants/caught.json``, the refused-post count held at zero)
 and passes only if the comparison reports a difference.
+
+Release 1.5: post pause
+-----------------------
+
+The release 1.5 bench is the release 1.4 bench with ``eco/tb.patch`` applied
+in ``build/eco``; ``tb/`` stays equal to the locked bench. It was written
+from *Tagus-PRM interface*, section "Post pause", by an engineer other than
+the ECO's author. Its register model tracks POST_PAUSE, and a check at every
+``clk`` edge holds ``post_ready`` low from the second edge after a set until
+the second edge after a clear. The pause phases run after each run's own
+checks and outside any figure window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pause phases
+   * - ``registers``
+     - CONTROL read-back and strobes, writes shown on idle channel pins and
+       on the half of a split write not yet taken, writes to 0x009 to 0x00B,
+       pause edges in sparse traffic
+   * - ``backpressure``
+     - three pauses under workload traffic with posts waiting
+   * - ``capacity``
+     - POST_REFUSED while paused, with and without POST_FULL
+   * - ``flush``
+     - a pause set during a flush, cleared during it, FLUSH and POST_PAUSE
+       in one write, and FLUSH written as 0x1 while paused with a post
+       waiting
+   * - ``core_reset``
+     - the core reset alone while paused, a pause written around the end of
+       the plane clear, a post presented through the reset
+   * - ``ctl_reset``
+     - the control reset alone while paused, a write at the reset's second
+       edge, a write in the first cycle after it
+   * - ``pause``
+     - all of the above, and the power-up order of the resets
+
+With POST_PAUSE at 0 the workload, miss rate and latency runs print the
+same figures as the release 1.4 bench. The bench's runs took 24.9 s in
+Verilator. ``make eco-unit`` runs the patched register file bench, which
+checks the same cases at the register file's ports.
+
+``make eco-mutants`` plants 14 mutants of the new RTL lines, one at a time,
+in a copy of the patched tree, and runs the pause, registers, flush,
+core_reset and ctl_reset runs in the four-state simulator. Every mutant must
+fail a run (14 of 14 in run ``signoff-9``), and ``make test-eco-mutants``
+sees the check fail on a mutant that changes nothing. The first run left the
+write enable without its handshake term alive, and the idle-pin writes were
+added for it. The four-state check (``make xprop-eco``) holds POST_PAUSE and
+``post_ready`` known after both resets, after the core reset alone and after
+the control reset alone, from a start in which the control reset has acted.
