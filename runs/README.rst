@@ -308,3 +308,13 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 3,529 (no cell changed)
      - `signoff-9 <signoff-9.rst>`_
+   * - release-1.5
+     - all three
+     - fresh clone of c9d535c: make signoff and the release bars on the ECO top, the partition and the release 1.4 top, SIGNOFF PASS on all three, same GDS as signoff-8 and signoff-9
+     - +115.6 / +88.9 (sign-off), +81.7 (flat)
+     - 0
+     - +11.0 / +4.5 (FF, sign-off)
+     - none
+     - 0 (router), 0 (drc)
+     - 1,893 / 3,529
+     - `release-1.5 <release-1.5.rst>`_

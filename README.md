@@ -11,7 +11,7 @@ on ASAP7 with RVT and LVT cells only (no SLVT), at 833 MHz.
 
 <img src="runs/images/tagus_prm_eco_1.png" width="200" alt="west edge of tagus_prm after the release 1.5 ECO, runs eco-1 and signoff-9 (same layout): used spares dark red, ECO wires blue">
 
-**Release 1.5** (run `release-1.5`, recorded in `runs/release-1.5.rst`, names its commit). It
+**Release 1.5 is commit c9d535c** (run `release-1.5`, recorded in `runs/release-1.5.rst`). It
 adds one register bit, CONTROL[1] POST_PAUSE, which holds `post_ready` low
 while it is 1 (*Tagus-PRM interface*, section "Post pause"). The change is a
 metal-only ECO on the routed release 1.4 top: 14 of its spare cells (groups
@@ -43,8 +43,9 @@ on the routed release 1.4 top, no cell added, removed, moved or resized, and
 the power and area goals met. The partition and the release 1.4 top keep
 their release 1.4 sign-off (run `signoff-8`), and `make signoff` runs the
 sign-off command on all three. The release bars pass on all three in run
-`release-1.5`, from a fresh clone, where `make signoff` rebuilt everything to
-the same GDS as run `signoff-9`.
+`release-1.5` (32, 30 and 31 checks), from a fresh clone of c9d535c, where
+`make signoff` rebuilt everything to the same GDS as runs `signoff-8` and
+`signoff-9` with no failed step.
 
 What release 1.5 closed, and what stays open:
 
