@@ -239,9 +239,6 @@ include flow/tagus_prm.mk
 include ci.mk
 include checks/checks.mk
 include model/model.mk
-include eco/eco.mk
-include checks/eco_checks.mk
 include signoff.mk
 include checks/handoff.mk
-include checks/masks.mk
 include tests/mutants/mutants.mk

@@ -10,7 +10,7 @@ CI_PLACED := $(BUILD)/prm_part/layout/place_detail
 CI_ESTIMATE := $(CI_OUT)/prm_part
 CI_VIEWS := $(CI_ESTIMATE)/views
 
-.PHONY: ci ci-steps test-unit test-bench function-tagus_prm function-prm_part function-eco \
+.PHONY: ci ci-steps test-unit test-bench function-tagus_prm function-prm_part \
     stitch-prm_part check-stitch-prm_part equiv-stitch-prm_part early-prm_part \
     views-estimate-prm_part early-tagus_prm
 
@@ -38,9 +38,6 @@ function-tagus_prm:
 function-prm_part:
 	signoff run signoff/prm_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/prm_part.function
 
-# Hold the patched RTL and bench of release 1.5 to sign-off's bench
-function-eco: eco-tree
-	signoff run signoff/tagus_prm_eco.toml --only lock,design,bench --out $(CI_OUT)/tagus_prm_eco.function
 
 # Lay out the partition through detailed placement
 stitch-prm_part: $(CI_PLACED).odb
@@ -100,7 +97,7 @@ early-tagus_prm: views-estimate-prm_part
 CI_JOBS := 2
 CI_LANE_TOP := function-tagus_prm test-unit test-bench model-test
 CI_LANE_PART := stitch-prm_part test-checks check-stitch-prm_part equiv-stitch-prm_part early-prm_part \
-    views-estimate-prm_part early-tagus_prm function-prm_part function-eco eco-unit eco-mutants test-eco-mutants test-check-masks
+    views-estimate-prm_part early-tagus_prm function-prm_part
 CI_STEPS := $(addprefix ci-,$(CI_LANE_TOP) $(CI_LANE_PART))
 
 .PHONY: $(CI_STEPS)
@@ -130,11 +127,6 @@ ci-early-prm_part: | ci-equiv-stitch-prm_part
 ci-views-estimate-prm_part: | ci-early-prm_part
 ci-early-tagus_prm: | ci-views-estimate-prm_part
 ci-function-prm_part: | ci-early-tagus_prm
-ci-function-eco: | ci-function-prm_part
-ci-eco-unit: | ci-function-eco
-ci-eco-mutants: | ci-eco-unit
-ci-test-eco-mutants: | ci-eco-mutants
-ci-test-check-masks: | ci-test-eco-mutants
 
 ci-steps: $(CI_STEPS)
 

@@ -46,12 +46,11 @@ define handoff_level
 	$(PYTHON) flow/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) $(2) $(if $(4),--chains) --run $(HANDOFF_RUN)
 endef
 
-# From release 1.5 the top's kit is the ECO top's
-# and holds the chain description that the scan check traces
-handoff: gds-prm_part views-prm_part eco-gds views-eco
+# The top's kit holds the chain description that the scan check traces
+handoff: gds-prm_part views-prm_part gds-tagus_prm views-tagus_prm
 	$(call handoff_level,prm_part,,$(BUILD)/prm_part)
-	$(MAKE) --no-print-directory scan-eco
-	$(call handoff_level,tagus_prm,--part prm_part,$(ECO_BUILD),$(ECO_CHECKS_OUT)/scan/tagus_prm.chains.txt)
+	$(MAKE) --no-print-directory CHECK_STAGE=final scan-tagus_prm
+	$(call handoff_level,tagus_prm,--part prm_part,$(BUILD)/tagus_prm,$(CHECKS_OUT)/scan/tagus_prm.chains.txt)
 	@ls -l $(HANDOFF)/prm_part $(HANDOFF)/tagus_prm
 
 # Prove each level's routed netlist against the RTL
@@ -66,20 +65,10 @@ equiv-final-tagus_prm: gds-tagus_prm
 SIGNOFF_STEPS := \
     "signoff run signoff/prm_part.toml" \
     "signoff run signoff/tagus_prm.toml" \
-    "signoff run signoff/tagus_prm_eco.toml" \
     "$(MAKE) --no-print-directory handoff-timing" \
     "$(MAKE) --no-print-directory handoff-timing-case" \
     "$(MAKE) --no-print-directory equiv-final-prm_part" \
     "$(MAKE) --no-print-directory equiv-final-tagus_prm" \
-    "$(MAKE) --no-print-directory equiv-final-eco" \
-    "$(MAKE) --no-print-directory check-masks" \
-    "$(MAKE) --no-print-directory check-eco-def" \
-    "$(MAKE) --no-print-directory checks-eco" \
-    "$(MAKE) --no-print-directory test-checks-eco" \
-    "$(MAKE) --no-print-directory test-check-eco-def" \
-    "$(MAKE) --no-print-directory eco-unit" \
-    "$(MAKE) --no-print-directory eco-mutants" \
-    "$(MAKE) --no-print-directory test-eco-mutants" \
     "$(MAKE) --no-print-directory check-output-path" \
     "$(MAKE) --no-print-directory CHECK_STAGE=final scan-tagus_prm" \
     "$(MAKE) --no-print-directory xprop-tagus_prm" \
@@ -89,11 +78,9 @@ SIGNOFF_STEPS := \
     "$(PYTHON) checks/check_slvt.py $(BUILD)/prm_part/layout/final.def" \
     "$(PYTHON) checks/check_slvt.py $(BUILD)/prm_part/layout/final.v" \
     "$(PYTHON) checks/check_slvt.py $(BUILD)/tagus_prm/layout/final.def" \
-    "$(PYTHON) checks/check_slvt.py $(BUILD)/tagus_prm/layout/final.v" \
-    "$(PYTHON) checks/check_slvt.py $(ECO_LAYOUT)/final.def" \
-    "$(PYTHON) checks/check_slvt.py $(ECO_LAYOUT)/final.v"
+    "$(PYTHON) checks/check_slvt.py $(BUILD)/tagus_prm/layout/final.v"
 
-signoff: handoff gds-tagus_prm eco-tree eco-synth eco-map
+signoff: handoff gds-tagus_prm
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff step: $$step"; \
 	    if ! sh -c "$$step"; then failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \

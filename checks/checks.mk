@@ -29,13 +29,15 @@ scan-tagus_prm: scan-prm_part
 	    --blackbox prm_part=$(SCAN_NETLIST_prm_part)
 	$(PYTHON) checks/scan_shift.py $(SCAN_NETLIST_tagus_prm) --work $(CHECKS_OUT)/scan/tagus_prm_flat \
 	    $(SCAN_COMMON) --macro-model sim/fakeram_256x128.sv sim/fakeram7_64x256.sv \
-	    --blackbox prm_part=$(SCAN_NETLIST_prm_part) --simulate-blocks
+	    --blackbox prm_part=$(SCAN_NETLIST_prm_part) --simulate-blocks \
+	    --chains-out $(CHECKS_OUT)/scan/tagus_prm.chains.txt
 
 # Four-state simulation of the top RTL through its resets
 XPROP_COMMON = --simulator "$(SIM_RTL_CMD)" --cell-model $(GATE_MODEL)
 
 xprop-tagus_prm:
-	$(PYTHON) checks/xprop.py --design designs/tagus_prm.json --work $(CHECKS_OUT)/xprop $(XPROP_COMMON)
+	$(PYTHON) checks/xprop.py --design designs/tagus_prm.json --work $(CHECKS_OUT)/xprop $(XPROP_COMMON) \
+	    --define XPROP_POST_PAUSE
 
 # Show that the result data outputs leave their registers through buffers and inverters only
 check-output-path: $(BUILD)/tagus_prm/layout/final.odb

@@ -16,7 +16,7 @@ HANDOFF_TIMING = $(PYTHON) checks/handoff_timing.py --kit $(HANDOFF) --platform 
 handoff-timing:
 	$(HANDOFF_TIMING) --work $(HANDOFF_CHECK_OUT) \
 	    --report prm_part=$(HANDOFF_SIGNOFF)/prm_part/report.json \
-	    --report tagus_prm=$(HANDOFF_SIGNOFF)/tagus_prm_eco/report.json
+	    --report tagus_prm=$(HANDOFF_SIGNOFF)/tagus_prm/report.json
 
 # The kit is built first where it is missing
 $(HANDOFF)/prm_part/prm_part.func.sdc:

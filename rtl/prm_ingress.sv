@@ -24,6 +24,7 @@ module prm_ingress
   input  logic [1:0]            reserve_block,
   input  logic [ENTRY_BITS-1:0] reserve_entry,
   input  logic                  post_room,
+  input  logic                  post_pause,
   output logic                  header_accepted,
   output logic                  post_accepted,
 
@@ -166,14 +167,14 @@ module prm_ingress
   assign pop_header = next_pop && !next_post;
   assign pop_post = next_pop && next_post;
 
-  // refuse posts when the queue fills
+  // refuse posts when the queue fills or posts are paused
   assign post_count_next = post_count + POST_COUNT_BITS'(post_accepted) - POST_COUNT_BITS'(pop_post);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       post_ready_q <= 1'b0;
     end else begin
-      post_ready_q <= intake_open & post_room & (post_count_next < POST_COUNT_BITS'(POST_DEPTH));
+      post_ready_q <= intake_open & post_room & !post_pause & (post_count_next < POST_COUNT_BITS'(POST_DEPTH));
     end
   end
 

@@ -28,6 +28,7 @@ module prm_regfile
 
   output logic        flush_req,
   input  logic        flush_ack,
+  output logic        post_pause,
 
   input  logic        core_running,
   input  logic        core_clearing,
@@ -82,6 +83,7 @@ module prm_regfile
   logic [1:0]  rresp_q;
   logic        flush_req_q;
   logic [31:0] scratch_q;
+  logic        post_pause_q;
 
   // Drive outputs
   assign axi_awready = awready_q & ctl_rst_n_sync;
@@ -93,6 +95,7 @@ module prm_regfile
   assign axi_rdata = rdata_q;
   assign axi_rresp = rresp_q;
   assign flush_req = flush_req_q & ctl_rst_n_sync;
+  assign post_pause = post_pause_q;
 
   // Detect handshakes
   logic aw_fire;
@@ -123,12 +126,14 @@ module prm_regfile
   logic       write_control;
   logic       write_scratch;
   logic       write_flush;
+  logic       write_pause;
   logic [1:0] write_resp;
 
   assign write_aligned = write_addr[1:0] == 2'b00;
   assign write_control = write_aligned & (write_addr[11:2] == CONTROL_WORD);
   assign write_scratch = write_aligned & (write_addr[11:2] == SCRATCH_WORD);
   assign write_flush = write_control & write_strb[0] & write_data[0];
+  assign write_pause = write_go & write_control & write_strb[0];
   assign write_resp = (write_control | write_scratch) ? RESP_OKAY : RESP_SLVERR;
 
   // Run write channels
@@ -198,6 +203,15 @@ module prm_regfile
     end
   end
 
+  // Write the post pause
+  always_ff @(posedge ctl_clk) begin
+    if (!ctl_rst_n_sync) begin
+      post_pause_q <= 1'b0;
+    end else if (write_pause) begin
+      post_pause_q <= write_data[1];
+    end
+  end
+
   // Assemble status words
   logic [31:0] status_value;
   logic [31:0] block_value [4];
@@ -222,7 +236,7 @@ module prm_regfile
       case (axi_araddr[11:2])
         ID_WORD: read_data = ID_VALUE;
         CONFIG_WORD: read_data = CONFIG_VALUE;
-        CONTROL_WORD: read_data = '0;
+        CONTROL_WORD: read_data = {30'b0, post_pause_q, 1'b0};
         SCRATCH_WORD: read_data = scratch_q;
         STATUS_WORD: read_data = status_value;
         BLOCK0_WORD, BLOCK1_WORD, BLOCK2_WORD, BLOCK3_WORD: read_data = block_value[axi_araddr[3:2]];

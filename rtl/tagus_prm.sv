@@ -60,6 +60,7 @@ module tagus_prm
   logic                                core_running;
   logic                                core_clearing;
   logic                                core_flushing;
+  logic                                post_pause;
 
   logic                                intake_open;
   logic                                credit_return;
@@ -161,6 +162,7 @@ module tagus_prm
     .reserve_block  (reserve_block),
     .reserve_entry  (reserve_entry),
     .post_room      (post_room),
+    .post_pause     (post_pause),
     .header_accepted(header_accepted),
     .post_accepted  (post_accepted),
     .next_valid     (next_valid),
@@ -419,6 +421,7 @@ module tagus_prm
     .axi_rresp         (axi_rresp),
     .flush_req         (flush_req),
     .flush_ack         (flush_ack),
+    .post_pause        (post_pause),
     .core_running      (core_running),
     .core_clearing     (core_clearing),
     .core_flushing     (core_flushing),

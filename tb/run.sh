@@ -26,6 +26,7 @@ runs=(
   "+test=registers"
   "+test=random +seed=1"
   "+test=random +seed=2"
+  "+test=pause"
 )
 
 # runs repeated on the build with 192 entries a block
