@@ -1,7 +1,7 @@
 # prm_part functional mode
 
 # Core clock
-create_clock -name clk -period 1200 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 36 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -26,16 +26,20 @@ set_load 4 [get_ports {cand_* scan_out*}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Command, claim and reset inputs
-set_input_delay {*}$outside -max 600 [get_ports {rst_n cmd_* claim_*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n cmd_* claim_*}]
+# Command and claim inputs
+set_input_delay {*}$outside -max 500 [get_ports {cmd_* claim_*}]
+set_input_delay {*}$outside -min 0 [get_ports {cmd_* claim_*}]
+
+# Reset input, from the top's synchronizer flop through its buffer tree
+set_input_delay {*}$outside -max 300 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Candidate outputs
-set_output_delay {*}$outside -max 700 [get_ports cand_*]
+set_output_delay {*}$outside -max 600 [get_ports cand_*]
 set_output_delay {*}$outside -min 0 [get_ports cand_*]
 
 # Scan chain ends, which the chains also use in function
-set_input_delay {*}$outside -max 600 [get_ports scan_in*]
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 700 [get_ports scan_out*]
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,12 +1,12 @@
 # Tagus-PRM top, function mode
 
 # clk
-create_clock -name clk -period 1200 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 
 # ctl_clk
 # Divided from clk outside the block with rising edges aligned, so both
 # clocks start at 0 and stay in one group.
-create_clock -name ctl_clk -period 2400 [get_ports ctl_clk]
+create_clock -name ctl_clk -period 2000 [get_ports ctl_clk]
 
 # margins
 set_clock_uncertainty -setup 36 [all_clocks]
@@ -67,7 +67,7 @@ set_output_delay {*}$core_outside -min 0 $scan_out
 
 # core reset
 # Bound asynchronous rst_n into u_core_reset_sync to one clk period.
-set_max_delay 1200 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # Skip hold on rst_n because the synchronizer samples it at any time.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -81,6 +81,6 @@ set_output_delay {*}$ctl_outside -min 0 $axi_out
 
 # control reset
 # Bound asynchronous ctl_rst_n into u_ctl_reset_sync to one ctl_clk period.
-set_max_delay 2400 -ignore_clock_latency -from [get_ports ctl_rst_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports ctl_rst_n]
 # Skip hold on ctl_rst_n because the synchronizer samples it at any time.
 set_false_path -hold -from [get_ports ctl_rst_n]

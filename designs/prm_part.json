@@ -15,8 +15,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.2,
-      "target_ns": 1.2
+      "period_ns": 1.0,
+      "target_ns": 1.0
     }
   ],
   "reset": {
@@ -57,7 +57,7 @@
       "+test=ctl_reset",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=pause"
     ],
     "timescale": "1ns/1ps"
   },

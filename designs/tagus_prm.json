@@ -27,13 +27,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.2,
-      "target_ns": 1.2
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "ctl_clk",
-      "period_ns": 2.4,
-      "target_ns": 2.4
+      "period_ns": 2.0,
+      "target_ns": 2.0
     }
   ],
   "reset": {
@@ -68,7 +68,7 @@
       "+test=ctl_reset",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=pause"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,5 +1,5 @@
 # Tagus-PRM partition sign-off
-include = "signoff/prm_part.limits.toml"
+include = ["signoff/prm_part.limits.toml", "signoff/prm_part_1ghz.limits.toml"]
 design = "designs/prm_part.json"
 
 [files]
@@ -44,32 +44,32 @@ load_ff = 4
 [[timing.port]]
 name = "cmd_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "claim_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "cand_*"
 modes = ["func"]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.6]
 
 # scan shift from the tester, half the shift period outside
 [[timing.port]]
@@ -84,10 +84,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
-# power on the workload, from the plan's section "Power": 47.1 mW derived, 3% margin
+# power on the workload at 1 GHz: release 1.5's goal of 48.5 mW, from the plan's section
+# "Power", times 1.2 for the faster clock
 [[goal]]
 figure = "power_mw"
-max = 48.5
+max = 58.2
 
 # a plane SRAM's clock gate stuck open: only power changes, so the SRAM clock bench must see it
 [[fault]]

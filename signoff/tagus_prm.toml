@@ -1,5 +1,5 @@
 # Tagus-PRM top-level sign-off
-include = "signoff/tagus_prm.limits.toml"
+include = ["signoff/tagus_prm.limits.toml", "signoff/tagus_prm_1ghz.limits.toml"]
 design = "designs/tagus_prm.json"
 related_clocks = [["clk", "ctl_clk"]]
 
@@ -72,11 +72,11 @@ to_ns = "window_end_ns"
 figure = "die_area_um2"
 max = 175000
 
-# power on the workload, from the plan's section "Power": four partitions at
-# their goal and 22.5 mW for the descriptor SRAMs and the top's own cells
+# power on the workload at 1 GHz: release 1.5's goal of 217.0 mW, from the plan's
+# section "Power", times 1.2 for the faster clock
 [[goal]]
 figure = "power_mw"
-max = 217.0
+max = 260.4
 
 # a lost reset on the result data register: the release 1.1 result stage
 [[fault]]
