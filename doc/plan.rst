@@ -1419,3 +1419,199 @@ hold the cells added, removed, moved and resized at 0. Equivalence compares
 the routed netlist with the patched RTL, in sign-off and in the project's
 proof, with no don't-care. The scan shift, four-state, flat timing, port
 register, hold cell and spare checks run on the ECO layout.
+
+Release 1.6: 1 GHz grade
+------------------------
+
+Release 1.6 is the faster speed grade of the same block. ``clk`` runs at
+1.0 ns and ``ctl_clk`` at 2.0 ns, still divided by two from the core clock
+outside the block and timed as a related clock. Scan shift stays at 10 ns.
+The function is that of release 1.5, CONTROL.POST_PAUSE included, which now
+stands in ``rtl/`` (the release 1.5 patch applied as written). The outlines,
+pin edges and pin order are those of release 1.5, and every limit of the
+specification still holds, because the grade's sign-off includes the
+specification's limits first and the grade's second. Five cycles per
+posted-and-matched message give 200 M/s and one cycle per unmatched header
+1,000 M/s.
+
+Budgets
+~~~~~~~
+
+Every figure of the specification stays in absolute time, so the period
+shrinks by 200 ps and nothing else does.
+
+.. list-table:: Budgets at 1.0 ns
+   :header-rows: 1
+
+   * - Budget
+     - Release 1.5
+     - Release 1.6
+   * - Core period less 36 ps uncertainty
+     - 1,164 ps
+     - 964 ps
+   * - Inside the block after a header or post input (480 ps outside)
+     - 684 ps
+     - 484 ps
+   * - Inside the block after a result input (600 ps outside)
+     - 564 ps
+     - 364 ps
+   * - Inside the block after an AXI4-Lite input (1,300 ps outside)
+     - 1,064 ps of ``ctl_clk``
+     - 664 ps of ``ctl_clk``
+   * - ``clk`` to ``ctl_clk`` and back
+     - 1.2 ns
+     - 1.0 ns, one core period, as before
+   * - Core insertion delay
+     - at most 595 ps (50% of the period)
+     - at most 595 ps (60% of the period)
+   * - Control insertion delay and skew
+     - at most 714 ps, 100 ps a domain
+     - the same
+
+The partition's own port budgets are the project's, and they are split
+again for the shorter cycle:
+
+.. list-table:: Partition port budgets at 1.0 ns (outside the partition)
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.5
+     - Release 1.6
+     - Reason
+   * - ``cmd_``, ``claim_``
+     - 600 ps
+     - 500 ps
+     - the top drives them from its issue and winner registers through the
+       channel, about 200 ps at SS in release 1.5
+   * - ``rst_n``
+     - 600 ps
+     - 300 ps
+     - the top drives it from the second synchronizer flop through a buffer
+       tree, and inside it fans out to every synchronous reset
+   * - ``cand_``
+     - 700 ps
+     - 600 ps
+     - the partition drives them from flops, so it needs little, and the
+       top's select behind them is the longest top path
+
+Paths that miss
+~~~~~~~~~~~~~~~
+
+Run ``grade-1`` timed the routed release 1.5 layouts (partition and top,
+extracted, SS, 5% OCV) with the constraints at 1.0 ns and 2.0 ns, before any
+change. The partition's worst setup slack is -104.3 ps and the top's
+-152.2 ps. Most top classes miss by less than 110 ps only because release 1.5
+synthesized and repaired them against 1.2 ns (its weakest cells, hold cells
+on long paths, ripple adders). Those are left to synthesis and repair at the
+new period. Four classes miss at their cause and are changed in the RTL,
+each exactly, with no new cycle:
+
+.. list-table:: Path classes at 1.0 ns (run ``grade-1``)
+   :header-rows: 1
+
+   * - Class
+     - Slack at 1.0 ns
+     - Cause
+     - Fix
+   * - Partition: claim register to the candidate result registers through
+       the find-first
+     - -104.3 ps
+     - the claim's 8-to-256 decode and the fan-out of ``claim_active``
+       (190 ps) come ahead of a find-first of 820 ps
+     - mask the claimed entry, and the entries whose ``valid`` falls at the
+       same edge, into the candidate register's D input instead of after it.
+       The candidate register and the claim register load at the same edge,
+       so the candidate then equals the old ``candidate & valid & ~claim``
+       bit for bit, and the find-first starts at a flop
+   * - Top: ``res_ready`` into the enables of the result queue's slot gates
+     - -112.7 ps
+     - a clock gate's enable is checked against its own clock pin, which the
+       tree reaches 143 ps before the mean arrival that the port budget
+       counts from, and ``push`` depends on ``res_ready``
+     - write a slot whenever a result arrives and the write pointer names it,
+       which takes ``res_ready`` off the gates. A result that goes straight
+       to the port writes a slot that is free, because the queue is then
+       empty, and the write pointer still moves only on a push
+   * - Top, and flat: ``post_valid`` into the allocator's live counts and
+       fill pointer
+     - -125.4 ps (flat about -120 ps)
+     - ``post_accepted`` enters a ripple adder of full adders for
+       ``live + 1 - 1``
+     - compute ``live + 1`` and ``live - 1`` from the flops and select with
+       the late increment and decrement. The ingress queue counts and the
+       order counter get the same form
+   * - Partition: ``rst_n`` into every synchronous reset
+     - -48.1 ps
+     - the 600 ps budget leaves 400 ps for a fan-out of thousands
+     - the budget above (300 ps), as the top's side is one flop and a tree
+
+The other classes:
+
+- The plane SRAM read (218 ps, 240 ps with the 10% derate of the
+  typical-only view) into the candidate register has +204.6 ps at 1.0 ns,
+  and the update loop (read word, one bit set or cleared, written back the
+  next cycle) +115.4 ps into ``wd_in``. Neither changes. These figures rest
+  on the typical-only SRAM model and are estimates.
+- The descriptor SRAM address has -46.1 ps and its clock gate enable
+  +27.1 ps. The address comes from the winner register through the claim
+  mux, and synthesis at 1.0 ns is expected to close it. If it does not, the
+  winner's block and entry are registered beside the claim.
+- The AXI4-Lite read data register has -152.2 ps from ``axi_araddr``. The
+  path holds three hold buffers and RVT cells of the smallest drive, because
+  release 1.5 had 1,064 ps for it. Its logic is four levels of decode and a
+  32-bit read mux, which fits 664 ps in synthesis at the new period.
+  ``ctl_clk`` to ``clk`` paths get one core period, as before.
+- Every clock gate enable is timed against the gate's early clock pin.
+  Besides the result slots, the flag gate of the partition and the header
+  and post queue gates of the ingress are within 50 ps and are left to
+  synthesis.
+- The insertion delay caps do not shrink. Release 1.5 reached 435.5 ps
+  (core, flat) and 446.0 ps (control), so the trees stay as they are.
+
+No change adds a cycle to the header-to-result path, which stays at nine
+cycles, and a header issued in the cycle after an update still reads the
+updated word, because the plane SRAM's read and write cycles do not move.
+The interface's cycle counts therefore stand, and the locked bench must pass
+unchanged.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis and repair choose freely between RVT and LVT, as in every release.
+Release 1.5 used LVT for 988 of 15,482 logic cells in the partition (6.4%)
+and 2,418 of 18,975 at the top (12.7%), mainly on the find-first, the select
+and the clock tree. At 1.0 ns the share is expected to rise to about a
+quarter. Standard-cell leakage was 1.29 mW of the partition's power at TT
+in release 1.2, so even four times as much LVT leakage adds about 4 mW a
+partition at most, and the power goals below leave room for it. Each level's
+LVT count and share of cell area is reported in the run of record.
+
+Power
+~~~~~
+
+Power on the workload scales with the clock, because the SRAMs' clock pins
+and the flops switch once a cycle. The goals are release 1.5's times 1.2:
+58.2 mW per partition and 260.4 mW at the top, and the release bars are
+60.0 mW and 273.6 mW. The top still counts each partition at partition 0's
+power, so its figure stays an upper bound.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups of release 1.4 come back in the new layouts, by the same
+script. Every logic cell must lie within 24 um of each spare type on the
+final layouts, the AXI4-Lite corner included. The release 1.5 ECO used NAND2,
+NAND3, NOR2, INV, AO22, AOI21, OAI21 and one scan flop, and needed no tie-high
+cell, AND2 or OR2: each AND or OR it needed was an inverting gate followed by
+a spare inverter or folded into the next AOI or OAI. The mix therefore stays
+as it is (review row H8).
+
+Build order
+~~~~~~~~~~~
+
+The constraints, the design descriptions and the RTL fixes above go in
+first. Synthesis and placement of both levels at 1.0 ns (trial runs) come
+next, with scan flops, clock gates, OCV and uncertainty in. Further RTL
+fixes of long paths go in while placed setup slack at SS is worse than about
+-50 ps. The full flow to GDS then runs at both levels, and the last
+violations are fixed by the ECO stage of the flow on the routed database.
