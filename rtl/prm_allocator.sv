@@ -36,6 +36,11 @@ module prm_allocator
   logic [1:0]        state_settled [BLOCKS];
   logic [1:0]        state_next [BLOCKS];
   logic [8:0]        live_next [BLOCKS];
+  logic [8:0]        live_up [BLOCKS];
+  logic [8:0]        live_down [BLOCKS];
+  logic [BLOCKS-1:0] adding;
+  logic [BLOCKS-1:0] removing;
+  logic [8:0]        fill_pointer_up;
   logic [1:0]        fill_block_next;
   logic [8:0]        fill_pointer_next;
   logic              full_next;
@@ -47,21 +52,27 @@ module prm_allocator
   logic [1:0]        open_block;
 
   // count the live entries
+  // The accepted post comes late from the port, so it only selects among
+  // counts made from the flops.
   always_comb begin
     for (int block = 0; block < BLOCKS; block++) begin
-      live_next[block] = live[block];
-      emptied[block] = 1'b0;
-      if (post_accepted && fill_block == 2'(block)) begin
-        live_next[block] = live_next[block] + 9'd1;
-      end
-      if (consume_done && consume_block == 2'(block)) begin
-        live_next[block] = live_next[block] - 9'd1;
-        emptied[block] = state[block] == FULL && live[block] == 9'd1;
+      live_up[block] = live[block] + 9'd1;
+      live_down[block] = live[block] - 9'd1;
+      adding[block] = post_accepted && fill_block == 2'(block);
+      removing[block] = consume_done && consume_block == 2'(block);
+      emptied[block] = removing[block] && state[block] == FULL && live[block] == 9'd1;
+      if (adding[block] && !removing[block]) begin
+        live_next[block] = live_up[block];
+      end else if (removing[block] && !adding[block]) begin
+        live_next[block] = live_down[block];
+      end else begin
+        live_next[block] = live[block];
       end
     end
   end
 
   // advance the fill position
+  assign fill_pointer_up = fill_pointer + 9'd1;
   assign block_done = post_accepted && fill_pointer == LAST_ENTRY;
 
   always_comb begin
@@ -92,7 +103,7 @@ module prm_allocator
   // open it as the youngest block
   always_comb begin
     fill_block_next = fill_block;
-    fill_pointer_next = fill_pointer + 9'(post_accepted);
+    fill_pointer_next = post_accepted ? fill_pointer_up : fill_pointer;
     full_next = full_q;
     for (int block = 0; block < BLOCKS; block++) begin
       state_next[block] = state_settled[block];

@@ -10,6 +10,7 @@ module prm_fifo #(
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  push,
+  input  logic                  write,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
   output logic [WIDTH-1:0]      head,
@@ -22,6 +23,12 @@ module prm_fifo #(
   logic [WIDTH-1:0]        slots [DEPTH];
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
+  logic [COUNT_BITS-1:0]   count_up;
+  logic [COUNT_BITS-1:0]   count_down;
+
+  // Push and pop come late, so they only select among counts made from the flops.
+  assign count_up = count + 1'b1;
+  assign count_down = count - 1'b1;
 
   // advance the pointers
   always_ff @(posedge clk) begin
@@ -36,17 +43,24 @@ module prm_fifo #(
       if (pop) begin
         read_pointer <= read_pointer == LAST ? '0 : read_pointer + 1'b1;
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      if (push && !pop) begin
+        count <= count_up;
+      end else if (pop && !push) begin
+        count <= count_down;
+      end
     end
   end
 
   // Each slot is clocked through its own gate, which saves a hold mux on every storage flop.
+  // The owner may write the slot at the write pointer without a push, where
+  // that slot is free, because a gate enable is checked against the gate's
+  // early clock pin.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic             slot_enable;
     logic             slot_clk;
     logic [WIDTH-1:0] slot_data;
 
-    assign slot_enable = push && write_pointer == POINTER_BITS'(slot);
+    assign slot_enable = write && write_pointer == POINTER_BITS'(slot);
 
     prm_clock_gate u_gate (
       .clk      (clk),

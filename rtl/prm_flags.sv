@@ -14,6 +14,7 @@ module prm_flags
   input  logic                   claim_active,
   input  logic [PLANE_WIDTH-1:0] claim_hot,
   output logic [PLANE_WIDTH-1:0] valid,
+  output logic [PLANE_WIDTH-1:0] valid_next,
   output logic [PLANE_WIDTH-1:0] source_wild,
   output logic [PLANE_WIDTH-1:0] tag_wild
 );
@@ -80,8 +81,12 @@ module prm_flags
   );
 
   // update the flags of real entries
+  // valid_next is the value that valid takes at the next edge, for the
+  // candidate register that loads at the same edge.
   for (genvar entry = 0; entry < PLANE_WIDTH; entry++) begin : g_entry
     if (entry < ENTRIES) begin : g_real
+      assign valid_next[entry] = rst_n && !clearing && (post_hot[entry] || (valid[entry] && !claim_hot[entry]));
+
       always_ff @(posedge flag_clk) begin
         if (!rst_n || clearing) begin
           valid[entry] <= 1'b0;
@@ -100,6 +105,7 @@ module prm_flags
       end
     end else begin : g_absent
       assign valid[entry] = 1'b0;
+      assign valid_next[entry] = 1'b0;
       assign source_wild[entry] = 1'b0;
       assign tag_wild[entry] = 1'b0;
     end

@@ -58,6 +58,8 @@ module prm_ingress
   logic                         credits_left;
   logic                         credits_left_after_return;
   logic [ORDER_BITS-1:0]        order;
+  logic [ORDER_BITS-1:0]        order_one;
+  logic [ORDER_BITS-1:0]        order_two;
   logic [ORDER_BITS-1:0]        post_order;
   logic [ORDER_BITS-1:0]        header_order;
   logic [HEADER_WIDTH-1:0]      header_entry;
@@ -107,14 +109,19 @@ module prm_ingress
   end
 
   // number the accepted operations, post first
+  // Both acceptances come late from the ports, so they select among sums made from the flops.
+  assign order_one = order + 1'b1;
+  assign order_two = order + 2'd2;
   assign post_order = order;
-  assign header_order = order + ORDER_BITS'(post_accepted);
+  assign header_order = post_accepted ? order_one : order;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order <= '0;
-    end else begin
-      order <= order + ORDER_BITS'(post_accepted) + ORDER_BITS'(header_accepted);
+    end else if (post_accepted && header_accepted) begin
+      order <= order_two;
+    end else if (post_accepted || header_accepted) begin
+      order <= order_one;
     end
   end
 
@@ -129,6 +136,7 @@ module prm_ingress
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .push     (header_accepted),
+    .write    (header_accepted),
     .push_data(header_entry),
     .pop      (pop_header),
     .head     (header_head),
@@ -149,6 +157,7 @@ module prm_ingress
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .push     (post_accepted),
+    .write    (post_accepted),
     .push_data(post_entry),
     .pop      (pop_post),
     .head     (post_head),

@@ -27,6 +27,8 @@ module prm_part
 
   logic [PLANE_WIDTH-1:0] read_word [CHUNKS];
   logic [PLANE_WIDTH-1:0] valid;
+  logic [PLANE_WIDTH-1:0] valid_next;
+  logic [PLANE_WIDTH-1:0] claim_next_hot;
   logic [PLANE_WIDTH-1:0] source_wild;
   logic [PLANE_WIDTH-1:0] tag_wild;
   logic                   issue_valid;
@@ -90,6 +92,7 @@ module prm_part
     .claim_active(claim_active),
     .claim_hot   (claim_hot),
     .valid       (valid),
+    .valid_next  (valid_next),
     .source_wild (source_wild),
     .tag_wild    (tag_wild)
   );
@@ -149,12 +152,22 @@ module prm_part
   end
 
   // register the candidates
+  // The claim register and the flags load at the same edge as the candidate
+  // register, so the entries that they take out are masked here, ahead of
+  // it, and the find-first starts at a flop.
+  prm_decoder u_claim_next_decoder (
+    .entry (claim_entry),
+    .enable(claim_valid),
+    .hot   (claim_next_hot)
+  );
+
   always_ff @(posedge clk) begin
-    candidate <= {PLANE_WIDTH{lookup_read}} & valid & context_match & (source_match | source_wild) & (tag_match | tag_wild);
+    candidate <= {PLANE_WIDTH{lookup_read}} & valid & valid_next & ~claim_next_hot & context_match &
+                 (source_match | source_wild) & (tag_match | tag_wild);
   end
 
   // find the first three
-  assign pending = candidate & valid & ~claim_hot;
+  assign pending = candidate;
 
   prm_find_first u_find_first (
     .candidates(pending),

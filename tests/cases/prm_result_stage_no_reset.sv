@@ -50,6 +50,10 @@ module prm_result_stage
   assign load_incoming = port_free && queue_empty && in_valid;
   assign push = in_valid && !load_incoming;
 
+  // Every arriving result is written into the slot at the write pointer, so
+  // that res_ready stays off the slot gates. A result that goes to the port
+  // instead writes a free slot, because the queue is then empty.
+
   prm_fifo #(
     .WIDTH(RESULT_WIDTH),
     .DEPTH(QUEUE_DEPTH)
@@ -58,6 +62,7 @@ module prm_result_stage
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .push     (push),
+    .write    (in_valid),
     .push_data(incoming),
     .pop      (load_queue),
     .head     (queue_head),

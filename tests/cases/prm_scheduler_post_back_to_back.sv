@@ -304,6 +304,7 @@ module prm_scheduler
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .push     (return_hit),
+    .write    (return_hit),
     .push_data(consume_request),
     .pop      (issue_consume),
     .head     (consume_head),
