@@ -10,7 +10,7 @@ CI_PLACED := $(BUILD)/prm_part/layout/place_detail
 CI_ESTIMATE := $(CI_OUT)/prm_part
 CI_VIEWS := $(CI_ESTIMATE)/views
 
-.PHONY: ci ci-steps test-unit test-bench function-tagus_prm function-prm_part \
+.PHONY: ci ci-steps test-unit test-bench function-tagus_prm function-prm_part test-gaps \
     stitch-prm_part check-stitch-prm_part equiv-stitch-prm_part early-prm_part \
     views-estimate-prm_part early-tagus_prm
 
@@ -30,6 +30,12 @@ test-unit:
 # of tb/run.sh takes about ten minutes a configuration.
 test-bench:
 	BENCH_BUILD=$(BUILD)/bench BENCH_SIMULATOR='$(SIM_RTL_CMD)' bash tb/run.sh
+
+# Run the bench of the reset and pause cases that the locked bench leaves
+# out, then each of its checks on a wrong expectation
+test-gaps:
+	BENCH_BUILD=$(BUILD)/gaps BENCH_SIMULATOR='$(SIM_RTL_CMD)' bash tb/run_gaps.sh
+	BENCH_BUILD=$(BUILD)/gaps BENCH_SIMULATOR='$(SIM_RTL_CMD)' bash tb/run_gaps.sh --bad
 
 # Hold the RTL and benches to sign-off's function checks
 function-tagus_prm:
@@ -95,7 +101,7 @@ early-tagus_prm: views-estimate-prm_part
 # The steps run in two lanes, one led by the top's mutant check and the other
 # by the partition's layout.
 CI_JOBS := 2
-CI_LANE_TOP := function-tagus_prm test-unit test-bench model-test
+CI_LANE_TOP := function-tagus_prm test-unit test-bench test-gaps model-test
 CI_LANE_PART := stitch-prm_part test-checks check-stitch-prm_part equiv-stitch-prm_part early-prm_part \
     views-estimate-prm_part early-tagus_prm function-prm_part
 CI_STEPS := $(addprefix ci-,$(CI_LANE_TOP) $(CI_LANE_PART))
@@ -118,7 +124,8 @@ $(CI_STEPS): ci-%:
 # The checks' bad inputs read the platform copy's LEF, so they follow the layout.
 ci-test-unit: | ci-function-tagus_prm
 ci-test-bench: | ci-test-unit
-ci-model-test: | ci-test-bench
+ci-test-gaps: | ci-test-bench
+ci-model-test: | ci-test-gaps
 
 ci-test-checks: | ci-stitch-prm_part
 ci-check-stitch-prm_part: | ci-test-checks
