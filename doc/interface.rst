@@ -22,11 +22,13 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.2 ns (833 MHz). Every port except ``axi_*`` is sampled
-       and driven on its rising edge.
+     - Core clock, 1.0 ns (1 GHz) in release 1.6, 1.2 ns (833 MHz) up to
+       release 1.5. Every port except ``axi_*`` is sampled and driven on its
+       rising edge.
    * - ``ctl_clk``
      - in
-     - Control clock, 2.4 ns, divided from ``clk`` outside the block. Each
+     - Control clock, 2.0 ns in release 1.6 (2.4 ns up to release 1.5),
+       divided from ``clk`` outside the block. Each
        rising edge of ``ctl_clk`` coincides with every second rising edge of
        ``clk``. The ``axi_*`` ports are sampled and driven on it.
    * - ``rst_n``
@@ -258,8 +260,10 @@ order, except that consumes go ahead of waiting posts and headers.
 
 A posted and matched message costs five slots, so with both interfaces kept
 busy the block sustains one posted-and-matched message every five cycles,
-166.7 million a second at 1.2 ns. Back-to-back headers that miss are
-accepted and answered one a cycle (833 million a second).
+200 million a second at 1.0 ns (166.7 million at 1.2 ns). Back-to-back
+headers that miss are accepted and answered one a cycle (1,000 million a
+second at 1.0 ns, 833 million at 1.2 ns). The rates count cycles, so they
+scale with the period and every cycle count in this document holds at both.
 
 A header accepted at the edge that ends cycle ``a`` has its result offered on
 the result port in cycle ``a + 9`` when nothing else is waiting: no result
@@ -545,9 +549,11 @@ Partition ``prm_part``
 ----------------------
 
 The partition holds one block of the matcher. It is hardened once and placed
-four times, as ``u_part0`` to ``u_part3``. Every input is registered right
-inside the partition, and every output comes straight from a flop, so no
-combinational path crosses its boundary.
+four times, as ``u_part0`` to ``u_part3``. Every output comes straight from
+a flop. Every input enters a flop right inside the partition, except that
+from release 1.6 ``claim_valid`` and ``claim_entry`` also pass through a
+decoder into the candidate register's D inputs. No combinational path
+crosses the boundary.
 
 .. list-table::
    :header-rows: 1

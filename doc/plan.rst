@@ -1520,9 +1520,13 @@ each exactly, with no new cycle:
        (190 ps) come ahead of a find-first of 820 ps
      - mask the claimed entry, and the entries whose ``valid`` falls at the
        same edge, into the candidate register's D input instead of after it.
-       The candidate register and the claim register load at the same edge,
-       so the candidate then equals the old ``candidate & valid & ~claim``
-       bit for bit, and the find-first starts at a flop
+       The candidate register, the claim register and the flags load at the
+       same edge, so the candidate then equals the old ``candidate & valid &
+       ~claim`` bit for bit, and the find-first starts at a flop. Three terms
+       fall: the claim at the port (decoded from ``claim_valid`` and
+       ``claim_entry``), the registered claim that clears ``valid``, and a
+       registered clear or reset. The claim inputs then reach the candidate
+       register through a decoder, within their 500 ps inside the partition
    * - Top: ``res_ready`` into the enables of the result queue's slot gates
      - -112.7 ps
      - a clock gate's enable is checked against its own clock pin, which the
@@ -1554,8 +1558,10 @@ The other classes:
   on the typical-only SRAM model and are estimates.
 - The descriptor SRAM address has -46.1 ps and its clock gate enable
   +27.1 ps. The address comes from the winner register through the claim
-  mux, and synthesis at 1.0 ns is expected to close it. If it does not, the
-  winner's block and entry are registered beside the claim.
+  mux, and synthesis at 1.0 ns is expected to close it. If it does not, a
+  copy of the winner register is placed beside the descriptor store, with
+  the same D input and loaded at the same edge (the end of ``s + 4``), so
+  that the read stays in ``s + 5`` and never meets a post's write.
 - The AXI4-Lite read data register has -152.2 ps from ``axi_araddr``. The
   path holds three hold buffers and RVT cells of the smallest drive, because
   release 1.5 had 1,064 ps for it. Its logic is four levels of decode and a
@@ -1581,19 +1587,30 @@ Synthesis and repair choose freely between RVT and LVT, as in every release.
 Release 1.5 used LVT for 988 of 15,482 logic cells in the partition (6.4%)
 and 2,418 of 18,975 at the top (12.7%), mainly on the find-first, the select
 and the clock tree. At 1.0 ns the share is expected to rise to about a
-quarter. Standard-cell leakage was 1.29 mW of the partition's power at TT
-in release 1.2, so even four times as much LVT leakage adds about 4 mW a
-partition at most, and the power goals below leave room for it. Each level's
-LVT count and share of cell area is reported in the run of record.
+quarter. The leakage class of sign-off's power report (1.29 mW in a
+partition in release 1.2) is almost all SRAM leakage (ten times 0.13 mW),
+and the standard cells' own leakage is a few microwatts at TT, so even a
+much larger LVT share stays far inside the power goals. The run of record
+reports each level's LVT count and share of cell area, and the standard
+cells' leakage apart from the SRAMs'.
 
 Power
 ~~~~~
 
-Power on the workload scales with the clock, because the SRAMs' clock pins
-and the flops switch once a cycle. The goals are release 1.5's times 1.2:
-58.2 mW per partition and 260.4 mW at the top, and the release bars are
-60.0 mW and 273.6 mW. The top still counts each partition at partition 0's
-power, so its figure stays an upper bound.
+Only part of the power scales with the clock. The specification's fixed
+SRAM figures (3 mW a plane SRAM, 4 mW a descriptor SRAM) and the SRAMs'
+leakage do not, and the SRAMs' clock pins, the flops and the logic do. Of
+release 1.5's derived 47.1 mW a partition, 31.3 mW is fixed, so at 1 GHz a
+partition comes to about 31.3 + 15.8 x 1.2 = 50.3 mW, and the top to about
+4 x 50.3 + 16.5 + 6.0 x 1.2 = 224.9 mW. The goals are set by the grade's
+work order at release 1.5's times 1.2, 58.2 mW per partition and 260.4 mW
+at the top, with release bars of 60.0 mW and 273.6 mW, so they leave about
+16% above the derived figures. A plane SRAM gate stuck open would cost about
+1.1 mW and is caught by the SRAM clock bench, not by the power goal. Sign-off
+measures power on its bench's workload run at the design description's
+period of 1.0 ns. The top still counts each partition at partition 0's power,
+so its figure stays an upper bound. The static IR drop is checked again at
+the new activity.
 
 Spare cells
 ~~~~~~~~~~~
