@@ -33,93 +33,113 @@ module prm_allocator
   logic              full_q;
   logic [BLOCKS-1:0] older [BLOCKS];
 
-  logic [1:0]        state_settled [BLOCKS];
   logic [1:0]        state_next [BLOCKS];
   logic [8:0]        live_next [BLOCKS];
-  logic [8:0]        live_up [BLOCKS];
-  logic [8:0]        live_down [BLOCKS];
-  logic [BLOCKS-1:0] adding;
-  logic [BLOCKS-1:0] removing;
-  logic [8:0]        fill_pointer_up;
   logic [1:0]        fill_block_next;
   logic [8:0]        fill_pointer_next;
   logic              full_next;
   logic [BLOCKS-1:0] older_next [BLOCKS];
-  logic [BLOCKS-1:0] emptied;
-  logic [BLOCKS-1:0] empty_next;
-  logic              block_done;
-  logic              need_block;
-  logic [1:0]        open_block;
 
-  // count the live entries
-  // The accepted post comes late from the port, so it only selects among
-  // counts made from the flops.
-  always_comb begin
-    for (int block = 0; block < BLOCKS; block++) begin
-      live_up[block] = live[block] + 9'd1;
-      live_down[block] = live[block] - 9'd1;
-      adding[block] = post_accepted && fill_block == 2'(block);
-      removing[block] = consume_done && consume_block == 2'(block);
-      emptied[block] = removing[block] && state[block] == FULL && live[block] == 9'd1;
-      if (adding[block] && !removing[block]) begin
-        live_next[block] = live_up[block];
-      end else if (removing[block] && !adding[block]) begin
-        live_next[block] = live_down[block];
-      end else begin
-        live_next[block] = live[block];
-      end
-    end
-  end
+  // Work out the next state twice, once without and once with an accepted
+  // post, because post_accepted comes late from the port and must only
+  // select between the two.
+  for (genvar taken = 0; taken < 2; taken++) begin : g_case
+    (* keep *) logic [1:0]        case_state [BLOCKS];
+    (* keep *) logic [8:0]        case_live [BLOCKS];
+    (* keep *) logic [1:0]        case_fill_block;
+    (* keep *) logic [8:0]        case_fill_pointer;
+    (* keep *) logic              case_full;
+    (* keep *) logic [BLOCKS-1:0] case_older [BLOCKS];
+    logic [1:0]        state_settled [BLOCKS];
+    logic [BLOCKS-1:0] emptied;
+    logic [BLOCKS-1:0] empty_next;
+    logic              block_done;
+    logic              need_block;
+    logic [1:0]        open_block;
 
-  // advance the fill position
-  assign fill_pointer_up = fill_pointer + 9'd1;
-  assign block_done = post_accepted && fill_pointer == LAST_ENTRY;
-
-  always_comb begin
-    for (int block = 0; block < BLOCKS; block++) begin
-      state_settled[block] = state[block];
-      if (emptied[block]) begin
-        state_settled[block] = EMPTY;
-      end
-      if (block_done && fill_block == 2'(block)) begin
-        state_settled[block] = FULL;
-      end
-      empty_next[block] = state_settled[block] == EMPTY;
-    end
-  end
-
-  // pick the lowest empty block
-  always_comb begin
-    open_block = 2'd0;
-    for (int block = BLOCKS - 1; block >= 0; block--) begin
-      if (empty_next[block]) begin
-        open_block = 2'(block);
-      end
-    end
-  end
-
-  assign need_block = block_done || full_q;
-
-  // open it as the youngest block
-  always_comb begin
-    fill_block_next = fill_block;
-    fill_pointer_next = post_accepted ? fill_pointer_up : fill_pointer;
-    full_next = full_q;
-    for (int block = 0; block < BLOCKS; block++) begin
-      state_next[block] = state_settled[block];
-      older_next[block] = older[block];
-    end
-    if (need_block && |empty_next) begin
-      fill_block_next = open_block;
-      fill_pointer_next = '0;
-      full_next = 1'b0;
+    // count the live entries
+    always_comb begin
       for (int block = 0; block < BLOCKS; block++) begin
-        older_next[block][open_block] = 2'(block) != open_block;
-        older_next[open_block][block] = 1'b0;
+        case_live[block] = live[block];
+        emptied[block] = 1'b0;
+        if (taken == 1 && fill_block == 2'(block)) begin
+          case_live[block] = case_live[block] + 9'd1;
+        end
+        if (consume_done && consume_block == 2'(block)) begin
+          case_live[block] = case_live[block] - 9'd1;
+          emptied[block] = state[block] == FULL && live[block] == 9'd1;
+        end
       end
-      state_next[open_block] = FILLING;
-    end else if (need_block) begin
-      full_next = 1'b1;
+    end
+
+    // advance the fill position
+    assign block_done = taken == 1 && fill_pointer == LAST_ENTRY;
+
+    always_comb begin
+      for (int block = 0; block < BLOCKS; block++) begin
+        state_settled[block] = state[block];
+        if (emptied[block]) begin
+          state_settled[block] = EMPTY;
+        end
+        if (block_done && fill_block == 2'(block)) begin
+          state_settled[block] = FULL;
+        end
+        empty_next[block] = state_settled[block] == EMPTY;
+      end
+    end
+
+    // pick the lowest empty block
+    always_comb begin
+      open_block = 2'd0;
+      for (int block = BLOCKS - 1; block >= 0; block--) begin
+        if (empty_next[block]) begin
+          open_block = 2'(block);
+        end
+      end
+    end
+
+    assign need_block = block_done || full_q;
+
+    // open it as the youngest block
+    always_comb begin
+      case_fill_block = fill_block;
+      case_fill_pointer = fill_pointer + 9'(taken);
+      case_full = full_q;
+      for (int block = 0; block < BLOCKS; block++) begin
+        case_state[block] = state_settled[block];
+        case_older[block] = older[block];
+      end
+      if (need_block && |empty_next) begin
+        case_fill_block = open_block;
+        case_fill_pointer = '0;
+        case_full = 1'b0;
+        for (int block = 0; block < BLOCKS; block++) begin
+          case_older[block][open_block] = 2'(block) != open_block;
+          case_older[open_block][block] = 1'b0;
+        end
+        case_state[open_block] = FILLING;
+      end else if (need_block) begin
+        case_full = 1'b1;
+      end
+    end
+  end
+
+  // select the case
+  always_comb begin
+    if (post_accepted) begin
+      state_next = g_case[1].case_state;
+      live_next = g_case[1].case_live;
+      fill_block_next = g_case[1].case_fill_block;
+      fill_pointer_next = g_case[1].case_fill_pointer;
+      full_next = g_case[1].case_full;
+      older_next = g_case[1].case_older;
+    end else begin
+      state_next = g_case[0].case_state;
+      live_next = g_case[0].case_live;
+      fill_block_next = g_case[0].case_fill_block;
+      fill_pointer_next = g_case[0].case_fill_pointer;
+      full_next = g_case[0].case_full;
+      older_next = g_case[0].case_older;
     end
   end
 

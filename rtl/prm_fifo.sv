@@ -23,8 +23,8 @@ module prm_fifo #(
   logic [WIDTH-1:0]        slots [DEPTH];
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [COUNT_BITS-1:0]   count_up;
-  logic [COUNT_BITS-1:0]   count_down;
+  (* keep *) logic [COUNT_BITS-1:0] count_up;
+  (* keep *) logic [COUNT_BITS-1:0] count_down;
 
   // Push and pop come late, so they only select among counts made from the flops.
   assign count_up = count + 1'b1;

@@ -58,8 +58,8 @@ module prm_ingress
   logic                         credits_left;
   logic                         credits_left_after_return;
   logic [ORDER_BITS-1:0]        order;
-  logic [ORDER_BITS-1:0]        order_one;
-  logic [ORDER_BITS-1:0]        order_two;
+  (* keep *) logic [ORDER_BITS-1:0] order_one;
+  (* keep *) logic [ORDER_BITS-1:0] order_two;
   logic [ORDER_BITS-1:0]        post_order;
   logic [ORDER_BITS-1:0]        header_order;
   logic [HEADER_WIDTH-1:0]      header_entry;
@@ -70,7 +70,10 @@ module prm_ingress
   logic [POST_WIDTH-1:0]        post_head;
   logic                         post_empty;
   logic [POST_COUNT_BITS-1:0]   post_count;
-  logic [POST_COUNT_BITS-1:0]   post_count_next;
+  logic [POST_COUNT_BITS-1:0]   post_count_kept;
+  logic [POST_COUNT_BITS-1:0]   post_count_added;
+  logic                         post_space_kept;
+  logic                         post_space_added;
   logic [ORDER_BITS-1:0]        head_header_order;
   logic [ORDER_BITS-1:0]        head_post_order;
   logic [ORDER_BITS-1:0]        order_gap;
@@ -177,13 +180,17 @@ module prm_ingress
   assign pop_post = next_pop && next_post;
 
   // refuse posts when the queue fills or posts are paused
-  assign post_count_next = post_count + POST_COUNT_BITS'(post_accepted) - POST_COUNT_BITS'(pop_post);
+  // The accepted post comes late from the port, so it selects between the two counts' tests.
+  assign post_count_kept = post_count - POST_COUNT_BITS'(pop_post);
+  assign post_count_added = post_count_kept + 1'b1;
+  assign post_space_kept = post_count_kept < POST_COUNT_BITS'(POST_DEPTH);
+  assign post_space_added = post_count_added < POST_COUNT_BITS'(POST_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       post_ready_q <= 1'b0;
     end else begin
-      post_ready_q <= intake_open & post_room & !post_pause & (post_count_next < POST_COUNT_BITS'(POST_DEPTH));
+      post_ready_q <= intake_open & post_room & !post_pause & (post_accepted ? post_space_added : post_space_kept);
     end
   end
 
