@@ -179,15 +179,14 @@ check-prm_part: $(BUILD)/prm_part/layout/place_detail.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_floorplan.py \
 	    --floorplan $(BUILD)/prm_part/layout/floorplan.def $(BUILD)/prm_part/layout/place_detail.def
 
-# Spare cells against the plan: their reach at detailed placement, where
-# they are placed, and the rest on both final layouts, where cells that
-# timing repair added may stand farther
+# Spare cells against the plan, with their reach, at detailed placement and
+# on both final layouts
 .PHONY: check-spares
 check-spares: $(PART_LAYOUT)/final.odb $(BUILD)/tagus_prm/layout/final.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_floorplan.py $(BUILD)/tagus_prm/layout/place_detail.def
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_floorplan.py --reach-note \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_floorplan.py \
 	    --floorplan $(BUILD)/prm_part/layout/floorplan.def $(PART_LAYOUT)/final.def
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_floorplan.py --reach-note $(BUILD)/tagus_prm/layout/final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/check_floorplan.py $(BUILD)/tagus_prm/layout/final.def
 
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/prm_part/stamps/equiv.hash: $(BUILD)/prm_part/layout/place_detail.odb $(RTL_prm_part) tools/tools.mk FORCE
