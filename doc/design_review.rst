@@ -18,7 +18,9 @@ the plan only, after the trial builds of run ``spares-1`` and before the
 sign-off of record. A seventh review (J1 to J13) took the release 1.5 post
 pause ECO, with the statement of work, the release's work order, the plan
 and the interface only, after the trial ECO of run ``eco-1`` and before any
-sign-off of the ECO. Each row gives the
+sign-off of the ECO. An eighth review (K1 to K8) took the release 1.6 plan
+of the 1 GHz grade, with the statement of work, the plan and the interface
+only, before any layout at 1.0 ns. Each row gives the
 failing case, its severity, what was changed, and the test or run that
 covers it. A row whose test or run has not been made yet says so.
 
@@ -609,3 +611,72 @@ covers it. A row whose test or run has not been made yet says so.
      - The plan and the interface state each point; the integration notes
        give the tester's changes and the tolerance.
      - Equivalence in sign-off and the project's proof.
+   * - K1
+     - The power goals scale the specification's fixed SRAM figures with the
+       clock. Only the SRAMs' clock pins, the flops and the logic scale, so a
+       partition comes to about 50.3 mW and the top to about 224.9 mW, 16%
+       under the goals of 58.2 and 260.4 mW.
+     - medium
+     - The plan derives both figures. The goals stay as the grade's work
+       order sets them (release 1.5's times 1.2), and the plan says how much
+       room they leave. A plane SRAM gate stuck open is caught by the SRAM
+       clock bench, not by the power goal.
+     - Sign-off's power check in the run of record; the SRAM clock bench and
+       its planted faults in CI.
+   * - K2
+     - With the locked bench at 1.2 ns, power and the message rates would be
+       measured at 833 MHz.
+     - medium
+     - Sign-off's bench takes the design description's period (1.0 ns) as a
+       plusarg, so sign-off's power, match rate and miss rate are measured at
+       1 GHz. ``tb/run.sh`` keeps 1.2 ns, and its checks count cycles. The
+       interface gives both clocks and both sets of rates.
+     - The bench figures of the run of record (``bench_match_rate_mps``,
+       ``bench_miss_rate_mps``).
+   * - K3
+     - The partition's ``rst_n`` budget of 300 ps outside was not backed by a
+       measured top path; the inside figure left out the uncertainty.
+     - medium
+     - The split stands, and flat timing across both levels judges the
+       whole path from the top's synchronizer to the partition's flops,
+       where the two shares meet.
+     - The flat timing check of the run of record.
+   * - K4
+     - The 24 um reach came from release 1.4's slack. At 1 GHz a later fix
+       has less room, and a NAND2 with an inverter for an AND costs one
+       stage more than an AND2 would.
+     - medium
+     - The mix stays (review row H8): the release 1.5 ECO needed no tie-high
+       cell, AND2 or OR2, and the plan now says that every later fix is timed
+       from placement before it is made. The reach is held on both final
+       layouts by ``make check-spares``.
+     - ``make check-spares`` in the run of record.
+   * - K5
+     - A descriptor address registered beside the claim would read one cycle
+       later and could meet a post's write in the same SRAM.
+     - medium
+     - The fallback is a copy of the winner register beside the descriptor
+       store, with the same D input and the same edge. It was not needed:
+       synthesis at 1.0 ns closed the path.
+     - The sign-off slack check of the run of record.
+   * - K6
+     - The AXI4-Lite read path's estimate left out the hold cells that the
+       input paths need at FF, which repair puts back at 1.0 ns.
+     - medium
+     - No change to the RTL. The trial top met setup and hold at both
+       corners with its hold cells in place.
+     - The sign-off slack check of the run of record.
+   * - K7
+     - The candidate retiming makes the claim inputs reach the candidate
+       register through a decoder, so "every input is registered right
+       inside the partition" is no longer true.
+     - low
+     - The interface and the plan say so and name the three terms that
+       fall. The claim ports keep their 500 ps budget.
+     - The partition's sign-off timing and port checks.
+   * - K8
+     - The plan took the SRAMs' leakage for the standard cells' leakage.
+     - low
+     - The plan says that the leakage class is almost all SRAM leakage, and
+       the run of record reports the cells' leakage apart.
+     - The run of record.

@@ -1621,7 +1621,10 @@ final layouts, the AXI4-Lite corner included. The release 1.5 ECO used NAND2,
 NAND3, NOR2, INV, AO22, AOI21, OAI21 and one scan flop, and needed no tie-high
 cell, AND2 or OR2: each AND or OR it needed was an inverting gate followed by
 a spare inverter or folded into the next AOI or OAI. The mix therefore stays
-as it is (review row H8).
+as it is (review row H8). At 1.0 ns a later fix has less slack to spend than
+at 1.2 ns, and an AND made of a NAND2 and an inverter costs about 15 ps more
+than one gate would, so every such fix must be timed from the placed spares
+before it is made, as the release 1.5 ECO was.
 
 Build order
 ~~~~~~~~~~~
