@@ -7,6 +7,11 @@ inside it. You place it as a macro, connect its supply straps on M9, and
 balance your clock trees against its insertion delay. The behaviour at its
 ports is given in *Tagus-PRM interface*.
 
+Release 1.6 is the 1 GHz grade of the same block, laid out afresh at
+``clk`` 1.0 ns and ``ctl_clk`` 2.0 ns (see "Release 1.6: 1 GHz grade"). Its
+section gives what changes for you. The other sections keep the figures of
+the releases that they name.
+
 This page describes release 1.5 (run ``signoff-9``, release run
 ``release-1.5``), which adds the register bit CONTROL.POST_PAUSE as a
 metal-only ECO on the routed release 1.4 top (see "Release 1.5: masks and
@@ -653,6 +658,49 @@ flush written as 0x1 also ends the pause.
 
 No port, pin, timing arc or budget of the block changes. The top's Liberty
 views of release 1.5 were written from the ECO layout.
+
+Release 1.6: 1 GHz grade
+------------------------
+
+Release 1.6 has the function, ports, outline, pin edges and pin order of
+release 1.5, and is laid out afresh from its RTL at 1.0 ns. No pin moved.
+CONTROL[1] POST_PAUSE is now part of the RTL, with the same behaviour and
+power-up rule as in release 1.5 (section "Release 1.5: masks and
+register"), and its flop is an ordinary register of the register file on a
+scan chain that the kit's chain description lists.
+
+Every mask of both levels is new: make the full mask set of the top and
+the partition from the kit's GDS. The release 1.5 masks do not apply.
+
+.. list-table:: Clocks and budgets of the grade
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6
+   * - ``clk``
+     - 1.0 ns, 1 GHz
+   * - ``ctl_clk``
+     - 2.0 ns, divided by two from ``clk`` outside the block, rising with
+       every second ``clk`` edge
+   * - Scan shift
+     - 10 ns on both clocks, as before
+   * - ``hdr_*``, ``post_*`` budget
+     - 480 ps outside, as before
+   * - ``res_*`` budget
+     - 600 ps outside, as before
+   * - ``axi_*`` budget
+     - 1,300 ps outside on ``ctl_clk``, as before
+   * - Insertion delay caps
+     - 595 ps core and 714 ps control, as before
+
+The port budgets do not shrink with the period, so the block's own side of
+each port has 200 ps less than in release 1.5. The rates are 200 M
+posted-and-matched messages and 1,000 M unmatched headers a second.
+
+Scan chains are stitched afresh by location, so their lengths and ends
+differ from release 1.5's. Take them from the kit's ``tagus_prm.chains.txt``,
+which the project's scan check writes from the routed netlists, and give the
+tester the new chain description.
 
 Estimates
 ---------

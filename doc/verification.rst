@@ -47,6 +47,9 @@ Runs
        and the flush through CONTROL.
    * - ``random``
      - Random posts, headers, stalls and flushes, with seeds 1 and 2.
+   * - ``pause``
+     - CONTROL.POST_PAUSE through every reset and around flushes, and the
+       power-up order of the resets (section "Release 1.5: post pause").
 
 The fill rounds at the end of ``wildcards``, ``capacity`` and ``random``
 keep one post offered through the headers of their last round, so that it is
@@ -55,9 +58,15 @@ taken at the first edge at which a full matcher reopens a block.
 Running the bench
 -----------------
 
-Sign-off runs all twelve in Verilator. ``tb/run.sh`` builds the bench in
-Verilator and runs the twelve, then ``capacity``, ``wildcards`` and
-``random`` with seed 3 on a build with 192 entries a block. It prints one
+The bench has thirteen runs, and sign-off takes twelve at most. From
+release 1.6 sign-off runs every one but ``random`` with seed 2, in
+Verilator, so that its coverage, mutants and power see the pause. The second
+random seed was left out because it adds no directed case: it drives the
+same generator as seed 1 with other draws, and seed 1, the directed runs and
+the 192-entry build's seed 3 stay. ``tb/run.sh`` and CI still run it.
+``tb/run.sh`` builds the bench in Verilator and runs all thirteen, then
+``capacity``, ``wildcards`` and ``random`` with seed 3 on a build with 192
+entries a block. It prints one
 line a run and exits non-zero if any run fails. ``BENCH_BUILD`` moves its
 build folder from ``build/bench``. To run the same list in the four-state
 simulator named in ``tools/``, set ``BENCH_SIMULATOR`` to the command of
@@ -69,6 +78,11 @@ CI runs ``tb/run.sh`` that way (``make test-bench``), because the
 simulator builds the bench in seconds where the Verilator build takes about
 ten minutes. The two simulators end some runs on different cycles (68,957
 against 68,179 in one run), and every run passes in both.
+
+``tb/run.sh`` keeps its clock of 1.2 ns. Sign-off gives the bench the
+design description's period, 1.0 ns from release 1.6, so the message rates
+and the power of the 1 GHz grade come from sign-off's bench runs. Every check
+of the bench counts cycles, so it holds at both periods.
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. Runs of ``tb/run.sh``
 print before it a line ``CHECKS`` that counts what the assertions below have
@@ -83,7 +97,7 @@ built only when ``PRM_BENCH_CHECKS`` is defined, which ``tb/run.sh`` and
 ``make mutant-compare`` do. Sign-off builds the bench without them, because
 its design check allows no bench to reach inside the design. ``make
 test-bench`` runs ``tb/run.sh``, and CI runs that target, so the assertions are
-judged in all fifteen runs of every CI run. A violation is counted as a bench error.
+judged in all sixteen runs of every CI run. A violation is counted as a bench error.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +363,8 @@ and passes only if the comparison reports a difference.
 Release 1.5: post pause
 -----------------------
 
-The release 1.5 bench is the release 1.4 bench with ``eco/tb.patch`` applied
-in ``build/eco``; ``tb/`` stays equal to the locked bench. It was written
+From release 1.6 ``tb/`` holds the release 1.5 bench, which release 1.5
+made from the release 1.4 bench with a patch. It was written
 from *Tagus-PRM interface*, section "Post pause", by an engineer other than
 the ECO's author. Its register model tracks POST_PAUSE, and a check at every
 ``clk`` edge holds ``post_ready`` low from the second edge after a set until
@@ -384,16 +398,43 @@ checks and outside any figure window:
      - all of the above, and the power-up order of the resets
 
 With POST_PAUSE at 0 the workload, miss rate and latency runs print the
-same figures as the release 1.4 bench. The bench's runs took 24.9 s in
-Verilator. ``make eco-unit`` runs the patched register file bench, which
-checks the same cases at the register file's ports.
+same figures as the release 1.4 bench. The mutant check of the new lines
+(14 of 14 caught, run ``signoff-9``) and the ECO's own four-state check ran
+on release 1.5's ECO and build from its commit. From release 1.6 the
+four-state check of the top (``make xprop-tagus_prm``) runs with the pause
+phases.
 
-``make eco-mutants`` plants 14 mutants of the new RTL lines, one at a time,
-in a copy of the patched tree, and runs the pause, registers, flush,
-core_reset and ctl_reset runs in the four-state simulator. Every mutant must
-fail a run (14 of 14 in run ``signoff-9``), and ``make test-eco-mutants``
-sees the check fail on a mutant that changes nothing. The first run left the
-write enable without its handshake term alive, and the idle-pin writes were
-added for it. The four-state check (``make xprop-eco``) holds POST_PAUSE and
-``post_ready`` known after both resets, after the core reset alone and after
-the control reset alone, from a start in which the control reset has acted.
+Release 1.6: reset and pause gaps
+---------------------------------
+
+``tb/tagus_prm_gaps_tb.sv`` is a bench of its own beside the locked one,
+written from *Tagus-PRM interface* alone by an engineer other than the RTL's
+author, at 1.0 ns and 2.0 ns. It covers the three cases that release 1.5 left
+unchecked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``power_up_ready``
+     - ``post_ready`` before any control reset: low through the core reset
+       and the plane clear, unknown after it while POST_PAUSE has no value
+       (four states only), and known from the third ``ctl_clk`` edge after a
+       control reset
+   * - ``pause_flush_end``
+     - POST_PAUSE set and cleared at each of the eleven edges around the end
+       of a flush, for both values, with ``post_ready`` checked after every
+       edge against the interface's rule
+   * - ``ctl_reset_first``
+     - the control reset released before the core reset, the register
+       read-back during the core reset, and with ``+pause`` a pause written
+       during the core reset
+
+``tb/run_gaps.sh`` runs them in the four-state simulator and in Verilator,
+the power-up case with four seeds, and ``tb/run_gaps.sh --bad`` runs each
+with its expectation moved by one edge, which must fail. CI runs both
+(``make test-gaps``). All pass, and every bad case fails. The bench does not
+know the flush's length from the interface, so it measures it once without a
+pause write and compares every pause case against that; an error that
+lengthens every flush alike would not show here.

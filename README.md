@@ -153,10 +153,8 @@ cells included, and then runs the project checks on their bad inputs, the
 floorplan, scan and spare check of that placement, the equivalence proof of
 its netlist against the RTL, the sign-off command's early checks on the
 partition's placement and on the synthesized top, the sign-off command's
-function checks on the partition, and for release 1.5 the sign-off
-command's lock, design and bench checks on the ECO configuration, the
-patched register file bench, the mutant check of the new logic with its
-no-op case, and the mask check's small cases. The top's early checks use
+function checks on the partition. The first lane also runs the reset and
+pause gap bench in both simulators, with its wrong expectations. The top's early checks use
 partition views written from the placement, because they judge
 constraints, not slack.
 Each step prints its time (`ci step: NAME N s`).
@@ -166,17 +164,14 @@ Each step prints its time (`ci step: NAME N s`).
 | `make place-prm_part`, `make place-tagus_prm` | synthesis to detailed placement for each level |
 | `make equiv-prm_part` | placed partition netlist against the RTL |
 | `make gds-prm_part`, `make gds-tagus_prm` | clock tree, routing, fill and GDS of each level |
-| `make handoff` | the hand-off kit in `build/handoff/` of the partition and the ECO top: GDS, LEF, Liberty at three corners, signal and LVS netlists, SPEF, stand-alone SDC, the top's scan chain description and a manifest (see *Tagus-PRM integration notes*) |
+| `make handoff` | the hand-off kit in `build/handoff/` of the partition and the top: GDS, LEF, Liberty at three corners, signal and LVS netlists, SPEF, stand-alone SDC, the top's scan chain description and a manifest (see *Tagus-PRM integration notes*) |
 | `make handoff-timing` | times the kit in `sta` with no sign-off installation and compares with the sign-off report, within 3 ps |
 | `make report-strips` | cells and vertical routes in each strip of the top, and the nets through the centre channel's mouth |
 | `make report-hold-cells` | the top's hold and port delay cells by the paths they serve, with the inputs' worst hold and setup |
-| `make test-bench` | the release 1.4 top-level bench's fifteen runs with its assertions |
+| `make test-bench` | the top-level bench's sixteen runs with its assertions |
+| `make test-gaps` | the reset and pause gap bench in both simulators, then each check on a wrong expectation |
 | `make mutant-compare` | the two surviving mutants beside the real design in all bench runs (outside CI) |
-| `make signoff` | every level from a clean checkout to GDS, the release 1.5 ECO on the release 1.4 top, the sign-off command on the partition, the release 1.4 top and the ECO top, and the project's own checks |
-| `make eco-tree`, `make eco-bench`, `make eco-unit` | the patched sources in `build/eco`, and their bench and register file bench in the simulator |
-| `make eco-gds`, `make eco-map` | the ECO on the routed release 1.4 top (tap search, spare rewiring, routing of the changed nets), its GDS, and a map of the used spares and new wires |
-| `make equiv-final-eco`, `make eco-mutants` | the ECO's routed netlist against the patched RTL, and the mutants of the new logic against the patched bench |
-| `make check-masks`, `make check-eco-def`, `make checks-eco` | the mask change list, the ECO's DEF against the released one, and the scan, four-state, flat timing, output path, hold cell and spare checks on the ECO top |
+| `make signoff` | both levels from a clean checkout to GDS, the hand-off kit, the sign-off command on the partition and the top, and the project's own checks |
 | `make model` | both Murphi models (outside CI; `make setup-model` installs the checker) |
 | `make test-unit` | unit benches of the partition, register file and top, the SRAM clock rule benches with their faulty gates, and the descriptor store's port checker with its planted faults |
 | `make report-gates-prm_part`, `make report-gates-tagus_prm` | enable slack of each SRAM clock gate, each SRAM's lead over its driving flops, and the slack of its read data and inputs |
@@ -189,7 +184,7 @@ Each step prints its time (`ci step: NAME N s`).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | behavioural models of the two SRAM macros |
-| `tb/` | self-checking top-level testbench (locked) |
+| `tb/` | self-checking top-level testbench (locked), and the reset and pause gap bench |
 | `tests/` | unit benches, and the project's own test inputs in `tests/cases/` |
 | `model/` | Python reference model and Murphi models |
 | `constraints/` | SDC for each level and mode |
@@ -199,5 +194,4 @@ Each step prints its time (`ci step: NAME N s`).
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | plan, interface, integration notes, verification and design review |
 | `runs/` | table of runs and a record of each run that decided something |
-| `eco/` | release 1.5: the RTL and bench patches and the make rules of the ECO |
-| `designs/` | the design descriptions that the sign-off command reads, the ECO's naming the patched copy |
+| `designs/` | the design descriptions that the sign-off command reads |
