@@ -276,6 +276,16 @@ def check_utilization(report, design, masters, settings):
                  f"utilization {100 * utilization:.2f}% against {100 * target:.0f}% +-2")
 
 
+def check_released_die(report, design, settings):
+    if "released_die" not in settings:
+        return
+    wanted = [float(value) for value in settings["released_die"]]
+    x0, y0, x1, y1 = design["die"]
+    size = [x1 - x0, y1 - y0]
+    same = all(abs(have - want) <= 0.001 for have, want in zip(size, wanted))
+    report.check(same, f"die {size[0]:.3f} x {size[1]:.3f} um, released {wanted[0]:.3f} x {wanted[1]:.3f} um")
+
+
 def check_outline(report, design, settings):
     core = core_of(design, settings)
     width = core[2] - core[0]
@@ -829,6 +839,7 @@ def main():
         print(f"check_floorplan: design {design['name']}, settings {settings_path}")
 
         report = Report()
+        check_released_die(report, design, settings)
 
         # The partition's floorplan rules; the top holds partitions and has none of them
         if "block_masters" in settings:

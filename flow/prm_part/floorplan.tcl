@@ -15,6 +15,13 @@ set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+
+# Hold the released die
+if {[info exists released_die]} {
+    lassign $released_die released_width released_height
+    set core_width [expr {$released_width - 2 * $core_margin}]
+    set core_height [expr {$released_height - 2 * $core_margin}]
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height]
 

@@ -8,6 +8,10 @@ set macro_libs [list $platform/lib/NLDM/fakeram7_64x256.lib]
 # Floorplan
 set target_utilization 0.54
 set aspect_ratio 1.77
+
+# The die of release 1.5 (136.188 x 239.490 um) is held in later releases,
+# because the top is built round it. Utilization is reported against it.
+set released_die {136.188 239.490}
 set core_margin 1.08
 set site asap7sc7p5t
 set site_width 0.054

@@ -24,6 +24,9 @@ set macro_halo 2.0
 set die_x_grid 0.432
 set die_y_grid 0.54
 
+# Die of release 1.5, which the floorplan check holds
+set released_die {351.648 497.340}
+
 # Rows and taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
