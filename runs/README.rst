@@ -318,3 +318,33 @@ Area is standard-cell area without macros.
      - 0 (router), 0 (drc)
      - 1,893 / 3,529
      - `release-1.5 <release-1.5.rst>`_
+   * - grade-1
+     - both
+     - release 1.5's routed layouts timed at 1.0 ns and 2.0 ns, no change
+     - -104.3 / -152.2 (flow's timer, extracted)
+     - -8,181 / -25,724
+     - not timed
+     - not routed again
+     - not run
+     - 1,893 / 3,529
+     - `grade-1 <grade-1.rst>`_
+   * - grade-2
+     - both
+     - first builds at 1.0 ns to GDS (flow only); top built twice
+     - +30.0 / -21.3, then +5.9 (flow, extracted)
+     - 0 / -45.4, then 0
+     - +12.0 / +3.7, then +6.1 (FF)
+     - none
+     - 0 (router)
+     - 1,939 / not recorded, then 29,926 with fill
+     - `grade-2 <grade-2.rst>`_
+   * - signoff-10
+     - partition
+     - make signoff on grade-2's layouts, stopped in the top's sign-off: record failed, outlines grown
+     - +45.2 (sign-off)
+     - 0
+     - +8.0 (FF, sign-off)
+     - none
+     - 0 (drc)
+     - 1,939
+     - `signoff-10 <signoff-10.rst>`_
