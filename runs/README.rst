@@ -348,3 +348,13 @@ Area is standard-cell area without macros.
      - 0 (drc)
      - 1,939
      - `signoff-10 <signoff-10.rst>`_
+   * - signoff-11
+     - both
+     - sign-off of both levels at 1.0 ns with the released outlines, SIGNOFF PASS (29 and 30 checks), figures recorded; project checks and equivalence pass; release bars not run
+     - +54.8 / +29.2 (sign-off), +39.3 (flat)
+     - 0
+     - +4.3 / +5.6 (FF, sign-off), +6.3 (flat)
+     - none
+     - 0 (drc)
+     - 1,968 / 3,526
+     - `signoff-11 <signoff-11.rst>`_

@@ -7,9 +7,61 @@ matching receive's buffer descriptor. Each block is one copy of the hardened
 partition `prm_part` (ten 64x256 plane SRAMs); the top level `tagus_prm` adds
 the ingress, scheduler, block allocator, oldest-block select, four 256x128
 descriptor SRAMs, the result queue and an AXI4-Lite register file. It is built
-on ASAP7 with RVT and LVT cells only (no SLVT), at 833 MHz.
+on ASAP7 with RVT and LVT cells only (no SLVT), at 1 GHz in release 1.6 and
+833 MHz up to release 1.5.
 
-<img src="runs/images/tagus_prm_eco_1.png" width="200" alt="west edge of tagus_prm after the release 1.5 ECO, runs eco-1 and signoff-9 (same layout): used spares dark red, ECO wires blue">
+<img src="runs/images/tagus_prm_signoff_11.png" width="200" alt="tagus_prm of release 1.6 with its four partitions, routed at the released outline, the layout of run signoff-11 (flow/tagus_prm/picture.tcl)">
+
+**Release 1.6 is the 1 GHz grade and is not released yet.** It is the block
+of release 1.5, CONTROL.POST_PAUSE included, laid out afresh with `clk` at
+1.0 ns and `ctl_clk` at 2.0 ns, with the same ports, outlines, pin edges and
+pin order, and every limit of the specification. Both sign-off
+configurations include the specification's limits and then the grade's
+(`signoff/*_1ghz.limits.toml`). The main line now holds release 1.6: the
+post pause is in `rtl/`, and the release 1.5 ECO stage builds from release
+1.5's commit. The plan's section "Release 1.6: 1 GHz grade" derives the
+budgets and the four RTL retimings that the grade needed, none of which adds
+a cycle (*Tagus-PRM implementation plan*); run `grade-1` found the paths,
+runs `grade-2` and `signoff-10` the first layouts and the outline fault.
+
+Status: both levels sign off at 1 GHz. The sign-off command says SIGNOFF
+PASS on the partition (29 checks) and on the top (30 checks) in run
+`signoff-11`, on layouts at the released outlines, and the project's scan,
+flat timing, four-state, spare and output path checks pass on them. The
+release bars and the release run are still to be made, so release 1.6 is
+not released. Figures below come from run `signoff-11`, whose layouts were
+built from commit bd66fe8, at SS with 5% OCV unless a row says otherwise.
+
+| Target at 1 GHz | Required | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.0 ns (1 GHz), `ctl_clk` 2.0 ns | setup slack +54.8 ps (partition), +29.2 ps (top), +39.3 ps flat; hold +4.3 ps and +5.6 ps at FF, +6.3 ps flat | signoff-11 |
+| Posted-and-matched rate | at least 199 M/s | 200 M/s (bench at sign-off's period of 1.0 ns) | signoff-11, run `workload` |
+| Unmatched header rate | at least 995 M/s | 1,000 M/s | signoff-11, run `miss_rate` |
+| Header-to-result latency | at most 9 cycles | 9 cycles | signoff-11, run `latency` |
+| Power on the workload | partition at most 58.2 mW, top at most 260.4 mW | 50.26 mW partition, 224.85 mW top (upper bound, each partition at partition 0's power) | signoff-11 |
+| Outlines | release 1.5's, top at most 175,000 um2 | partition 136.188 x 239.490 um (32,616 um2), top 351.648 x 497.340 um (174,890 um2) | signoff-11 |
+| Core insertion delay and skew | at most 595 ps, 100 ps | 374.2 ps, 33.2 ps over the flops (81.4 ps with macros), flat | signoff-11, flat check |
+| Control insertion delay and skew | at most 714 ps, 100 ps | 335.5 ps, 1.7 ps, flat | signoff-11, flat check |
+| LVT cells | unrestricted, no SLVT | 957 of 15,913 logic cells in the partition (6.7% of cell area), 4,967 of 18,953 at the top (17.1%); 0 SLVT | signoff-11, counted from the final DEF |
+| Spare reach | every logic cell within 24 um of each type | 19.8 um (partition), 19.1 um (top) | signoff-11, `make check-spares` |
+| Scan chains | every chain shifts | 12 chains, the flat check of both netlists | signoff-11 |
+
+Open for release 1.6: the release bars (`signoff run --release`) on both
+levels, the release run from a fresh clone (`release-1.6`) with the same
+GDS, and the hand-off kit with its timing check against the sign-off of
+record, which `make signoff` builds and which was not run as one whole run
+on these layouts. Hold is thin at FF (+4.3 ps in the partition). The
+before-and-after table against run `signoff-9` is in `runs/signoff-11.rst`.
+
+Earlier releases build from their commits: release 1.5 is commit c9d535c
+(run `release-1.5`), release 1.4 is commit 5baeb67 (run `release-1.4`),
+release 1.3 is commit 0f28b45 (run `release-1.3`), release 1.2 is commit
+1f0391e (run `release-1.2`; `git checkout 1f0391e && make gds-eco` gives its
+ECO top), release 1.1 is commit 954f4aa (run `release-1.1`) and release 1.0
+is commit 7e587e4 (run `release-1.0`). On each, `make signoff` rebuilds and
+signs off that release.
+
+## Release 1.5
 
 **Release 1.5 is commit c9d535c** (run `release-1.5`, recorded in `runs/release-1.5.rst`). It
 adds one register bit, CONTROL[1] POST_PAUSE, which holds `post_ready` low
@@ -29,14 +81,7 @@ that make applies to a copy in `build/eco`, and the ECO is a scripted stage
 on the routed release 1.4 top (`make eco-gds`; *Tagus-PRM implementation
 plan*, section "Release 1.5: post pause ECO").
 
-Earlier releases build from their commits: release 1.4 is commit 5baeb67
-(run `release-1.4`), release 1.3 is commit 0f28b45 (run `release-1.3`),
-release 1.2 is commit 1f0391e (run `release-1.2`; `git checkout 1f0391e &&
-make gds-eco` gives its ECO top), release 1.1 is commit 954f4aa (run
-`release-1.1`) and release 1.0 is commit 7e587e4 (run `release-1.0`). On
-each, `make signoff` rebuilds and signs off that release.
-
-**Status: every level is signed off.** The sign-off command says SIGNOFF
+**Status of release 1.5: every level is signed off.** The sign-off command says SIGNOFF
 PASS on the ECO top (31 checks, configuration
 `signoff/tagus_prm_eco.toml`) in run `signoff-9`, with its `[frozen]` check
 on the routed release 1.4 top, no cell added, removed, moved or resized, and
@@ -92,7 +137,7 @@ from a report, a review or a failing test, and a run record. Release 1.5's
 RTL change is the patch `eco/rtl.patch`, asked for by its work order, and
 `rtl/` stays as in release 1.4.
 
-## Targets
+## Targets of release 1.5 (833 MHz)
 
 Figures come from the sign-off command's report of the run named, at SS with
 5% OCV, except where the run says otherwise. Run `signoff-9` signed off the
