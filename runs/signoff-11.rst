@@ -22,6 +22,12 @@ don't-care.
    scan_shift: PASS (12 chains)    xprop: PASS    check_floorplan: PASS (both final layouts)
    eqcheck: Verdict: EQUIVALENT (exit 0), prm_part and tagus_prm
 
+The partition's release bars then passed on the same layout:
+
+.. code-block:: text
+
+   signoff run signoff/prm_part.toml --release: SIGNOFF PASS prm_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 ``--record`` wrote the grade's figures into ``runs/signoff.csv``, so the
 ``record`` check of later runs compares with these.
 
@@ -77,6 +83,6 @@ and the specification's fixed figures, so it is an estimate, and the top
 counts each partition at partition 0's power.
 
 Hold is thin at FF in the partition (+4.3 ps) and at the top (+5.6 ps);
-flat timing reads +6.3 ps. Not run in this record: the release bars, the
+flat timing reads +6.3 ps. Not run in this record: the top's release bars, the
 hand-off kit and its timing check, the release run from a fresh clone, and
 the mutant comparison of the two known survivors.

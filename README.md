@@ -28,8 +28,8 @@ Status: both levels sign off at 1 GHz. The sign-off command says SIGNOFF
 PASS on the partition (29 checks) and on the top (30 checks) in run
 `signoff-11`, on layouts at the released outlines, and the project's scan,
 flat timing, four-state, spare and output path checks pass on them. The
-release bars and the release run are still to be made, so release 1.6 is
-not released. Figures below come from run `signoff-11`, whose layouts were
+partition's release bars pass too (30 checks); the top's release bars and
+the release run are still to be made, so release 1.6 is not released. Figures below come from run `signoff-11`, whose layouts were
 built from commit bd66fe8, at SS with 5% OCV unless a row says otherwise.
 
 | Target at 1 GHz | Required | Measured | Run |
@@ -46,8 +46,8 @@ built from commit bd66fe8, at SS with 5% OCV unless a row says otherwise.
 | Spare reach | every logic cell within 24 um of each type | 19.8 um (partition), 19.1 um (top) | signoff-11, `make check-spares` |
 | Scan chains | every chain shifts | 12 chains, the flat check of both netlists | signoff-11 |
 
-Open for release 1.6: the release bars (`signoff run --release`) on both
-levels, the release run from a fresh clone (`release-1.6`) with the same
+Open for release 1.6: the top's release bars (`signoff run --release`),
+the release run from a fresh clone (`release-1.6`) with the same
 GDS, and the hand-off kit with its timing check against the sign-off of
 record, which `make signoff` builds and which was not run as one whole run
 on these layouts. Hold is thin at FF (+4.3 ps in the partition). The
