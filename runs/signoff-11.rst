@@ -74,6 +74,9 @@ The partition's release bars then passed on the same layout:
    * - Die, partition / top
      - 32,616 / 174,889 um2
      - 32,616 / 174,890 um2
+   * - Static IR drop, partition / top
+     - 0.211% / 1.020%
+     - 0.369% / 1.090%
 
 The LVT counts and areas were counted from the final DEFs' components and
 the cells' LEF sizes, with fill, taps and decaps left out, outside the
@@ -81,6 +84,181 @@ project's checks. The static IR drop passed at both levels (``ir``), and its
 figures were not copied here. Power rests on the SRAMs' typical-only views
 and the specification's fixed figures, so it is an estimate, and the top
 counts each partition at partition 0's power.
+
+.. list-table:: Worst setup slack at SS and hold slack at FF by path class, func mode (ps)
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Setup, 1.5
+     - Setup, 1.6
+     - Hold, 1.5
+     - Hold, 1.6
+     - Worst setup path in 1.6 (endpoint from startpoint)
+   * - partition
+     - find-first into the ``cand_`` registers
+     - +115.6
+     - +54.8
+     - +14.2
+     - +16.8
+     - ``cand_third[1]`` from ``candidate[29]``
+   * - partition
+     - claim ports into the candidate
+     - +375.7
+     - +106.1
+     - +12.0
+     - +7.0
+     - ``candidate[53]`` from ``claim_entry[5]``
+   * - partition
+     - ``rst_n`` into the synchronous resets
+     - +157.4
+     - +110.5
+     - +35.4
+     - +42.2
+     - ``candidate[244]`` from ``rst_n``
+   * - partition
+     - command ports into the planes
+     - +220.7
+     - +148.3
+     - +11.0
+     - +4.3
+     - ``command_valid`` of plane 4 from ``cmd_valid``
+   * - partition
+     - plane SRAM read
+     - +557.6
+     - not the worst path of any endpoint
+     - none
+     - none
+     - 
+   * - partition
+     - into the plane SRAMs (update loop, address)
+     - +328.8
+     - +220.2
+     - +18.4
+     - +13.7
+     - plane 1 ``wd_in[40]`` from ``update_entry[6]``
+   * - partition
+     - clock gate enables
+     - +438.2
+     - +308.3
+     - +101.0
+     - +81.4
+     - plane 5 SRAM gate from ``command_op[0]``
+   * - partition
+     - output ports
+     - +261.1
+     - +197.5
+     - +75.7
+     - +62.6
+     - ``scan_out[1]`` from ``candidate[189]``
+   * - partition
+     - register to register
+     - +383.4
+     - +262.3
+     - +11.4
+     - +5.7
+     - ``u_flags.valid[144]`` from ``u_flags.post_valid``
+   * - top
+     - ``res_ready`` into the result stage and ingress
+     - +88.9
+     - +29.2
+     - +32.2
+     - +19.9
+     - ``u_ingress.outstanding[4]`` from ``res_ready``
+   * - top
+     - ``post_`` ports into the allocator and ingress
+     - +93.2
+     - +50.7
+     - +14.3
+     - +5.6
+     - ``u_ingress.post_ready_q`` from ``post_valid``
+   * - top
+     - ``hdr_`` ports into ingress and counters
+     - +115.1
+     - +83.7
+     - +25.1
+     - +15.2
+     - header queue slot 4 gate enable from ``hdr_valid``
+   * - top
+     - ``axi_`` ports into the register file
+     - +243.5
+     - +144.5
+     - +4.5
+     - +6.1
+     - ``u_regfile.rdata_q[3]`` from ``axi_araddr[11]``
+   * - top
+     - ``ctl_clk`` to ``clk``
+     - +754.0
+     - +642.9
+     - +28.3
+     - +24.6
+     - header queue slot 0 scan input from ``u_regfile.rresp_q[0]``
+   * - top
+     - ``clk`` to ``ctl_clk``
+     - +324.0
+     - +139.2
+     - +63.3
+     - +65.8
+     - ``u_regfile.rdata_q[1]`` from the core reset synchronizer
+   * - top
+     - descriptor SRAM read
+     - +501.3
+     - not the worst path of any endpoint
+     - none
+     - none
+     - 
+   * - top
+     - into the descriptor SRAMs
+     - +172.9
+     - +88.3
+     - +81.7
+     - +70.3
+     - block 0 ``addr_in[1]`` from ``u_block_select.win_entry[1]``
+   * - top
+     - from the partitions
+     - +147.9
+     - +70.6
+     - +89.9
+     - +94.9
+     - ``u_block_select.win_entry[6]`` from partition 2 ``cand_third[7]``
+   * - top
+     - into the partitions
+     - +206.0
+     - +96.4
+     - +86.7
+     - +67.4
+     - partition 1 ``rst_n`` from the core reset synchronizer
+   * - top
+     - clock gate enables
+     - +221.6
+     - +120.0
+     - +127.5
+     - +106.2
+     - descriptor block 0 gate from ``u_block_select.win_hit``
+   * - top
+     - output ports
+     - +194.3
+     - +74.1
+     - +53.1
+     - +56.2
+     - ``res_valid`` from the core reset synchronizer
+   * - top
+     - register to register
+     - +110.5
+     - +85.3
+     - +10.7
+     - +12.4
+     - ``u_counters.posts_count[31]`` from ``posts_count[2]``
+
+The class table was made after the run by ``runs/class_slack.py`` from
+sign-off's endpoint tables (``timing/func/SS`` and ``FF``): for 1.6 those of
+this run, for 1.5 those of the release bars run on the partition of run
+``signoff-8`` and the ECO top of run ``signoff-9`` at 1.2 ns. Sign-off keeps
+the worst path of each endpoint only, so a class is listed by the paths that
+are the worst at their endpoints, and an SRAM read that is nowhere the worst
+has no figure of its own here; every endpoint of its level has at least the
+level's worst slack. Its hold column is the worst hold path whose start and
+end fall in the class, and "none" means no endpoint's worst hold path does.
 
 Hold is thin at FF in the partition (+4.3 ps) and at the top (+5.6 ps);
 flat timing reads +6.3 ps. Not run in this record: the top's release bars, the
