@@ -438,3 +438,40 @@ with its expectation moved by one edge, which must fail. CI runs both
 know the flush's length from the interface, so it measures it once without a
 pause write and compares every pause case against that; an error that
 lengthens every flush alike would not show here.
+
+Release 1.6: mutants
+--------------------
+
+In run ``signoff-11`` the top's runs caught 30 of 30 mutants and 19 of 20 in
+control logic. The one survivor is mutant 94, the flags decoder's
+``high_hot[15]`` stuck at 1 in ``u_part3``, the same change as in the table
+above, and its reason stands. The release 1.5 survivor of ``u_part2`` (valid
+flags never cleared) was not drawn in this run. ``tests/mutants/survivors.json``
+holds mutant 94 alone, so that ``make mutant-compare`` matches the report of
+run ``signoff-11``.
+
+The partition's runs caught 29 of 30 mutants and 20 of 20 in control logic.
+Survivor 16 stops ``clearing`` at 0 in the term ``!clearing`` of
+``valid_next``, the flags' next value that the candidate register takes since
+the retiming of release 1.6. The mutated netlist that sign-off simulates
+(``mutants/mutated.v``, read after the run) builds that term once for each
+entry, and the mutant is in one of them: bit 14 of the candidate vector. It
+shows only when a clear comes in the cycle after a lookup that would find
+entry 14. The random runs of ``tests/part/prm_part_tb.sv`` post to a pool of
+entries that holds neither 14 nor any entry between 8 and 15, and the top's
+scheduler clears only after a reset or after the drain of a flush, with no
+command and no lookup in flight, so no run of either bench can show it.
+
+The partition bench has a run for it, ``+test=clear_edge``, in the extra
+bench's runs of the partition's sign-off configuration. It posts every real
+entry with one key, then presents a lookup with a clear in the next cycle
+(the lookup must find nothing, since the clear takes every flag out at the
+edge where the candidates load) and a lookup with a clear two cycles later
+(the lookup finds entries 0, 1 and 2), in four rounds with ``cmd_sel`` low
+and high and the cleared word in and out of the key's words. A copy of the
+RTL with the term stuck for entry 14 alone, built in Verilator with the bench
+outside the project's targets, passed ``select`` and ``random`` seed 1 and failed ``clear_edge``
+(entry 14 found alone); a copy with the term stuck for every entry failed
+``clear_edge`` and the random runs. The real RTL passes ``clear_edge`` with 256
+and 192 entries. An extra bench does not count at a release, so with the
+design's own bench alone mutant 16 still survives there.

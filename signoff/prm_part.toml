@@ -17,12 +17,13 @@ name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
 # the partition alone at its own ports, with lookups and clears that carry cmd_sel high, which the
-# top's scheduler never issues (mutant 91: plane 7's targeted stuck at 1); the plane macro's model
-# comes from the [[macro]] entry above
+# top's scheduler never issues (mutant 91: plane 7's targeted stuck at 1), and clears in the cycle
+# after a lookup with every entry posted (run signoff-11's survivor 16: one entry's flag logic blind
+# to the clear); the plane macro's model comes from the [[macro]] entry above
 [[extra_bench]]
 top = "prm_part_tb"
 files = ["tests/part/prm_part_tb.sv"]
-plusargs = ["+test=select", "+test=basic", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+plusargs = ["+test=select", "+test=basic", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=clear_edge"]
 timescale = "1ns/1ps"
 
 [[mode]]

@@ -773,6 +773,46 @@ module prm_part_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // +test=clear_edge: a clear in the cycle after a lookup, and two cycles after it
+  // A clear presented in the cycle after a lookup clears every valid flag at the edge where that
+  // lookup's candidates load, so the lookup finds nothing. One presented two cycles after it clears
+  // them an edge later, and the lookup finds its first three. Every real entry is posted first, so a
+  // flag that one entry's logic fails to clear shows as a hit on that entry alone (the candidate
+  // register takes the flags' next value for each entry of its own).
+
+  task automatic test_clear_edge();
+    logic [KEY_BITS-1:0] k;
+    logic [KEY_BITS-1:0] other;
+    int word;
+
+    k = key_of(5, 9, 13, 17, 21, 25, 29, 33, 37, 41);
+    other = with_chunk(k, 3, 6'd50);
+    for (int round = 0; round < 4; round++) begin
+      // the cleared word is one that k uses in rounds 0 and 2, and one that no key here uses in 1 and 3
+      word = round % 2 == 0 ? int'(chunk_of(k, round)) : 60 + round;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        post(entry, k);
+      end
+      lookup("all posted", k, 1'($urandom), 0, result_of(3, 0, 1, 2));
+      lookup("other key", other, 1'b0, 0, result_of(0));
+      idle(4);
+      if (round < 2) begin
+        // the clear in the next cycle takes every entry out of the lookup
+        lookup("clear in the next cycle", k, 1'(round), 0, result_of(0));
+        clear(word, 1'(round), random_key(), round);
+      end else begin
+        // the clear two cycles later comes after the candidates have loaded
+        lookup("clear two cycles later", k, 1'(round - 2), 0, result_of(3, 0, 1, 2));
+        idle();
+        clear(word, 1'(round - 2), random_key(), round);
+      end
+      idle(6);
+      lookup("after the clear", k, 1'b0, 0, result_of(0));
+      idle(4);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // +test=random: mixed traffic against the reference
 
   task automatic test_random();
@@ -913,6 +953,7 @@ module prm_part_tb;
       "select": test_select();
       "basic": test_basic();
       "random": test_random();
+      "clear_edge": test_clear_edge();
       default: begin
         $display("MISMATCH bench: unknown test %s", test_name);
         errors++;
