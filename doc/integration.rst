@@ -37,9 +37,9 @@ Hand-off kit
 ------------
 
 ``make handoff`` writes the kit into ``build/handoff/``. It holds both levels,
-because the top's netlist and parasitics instantiate ``prm_part``. From
-release 1.5 the top's views are those of the ECO top. The manifest lists
-each file of the kit.
+because the top's netlist and parasitics instantiate ``prm_part``. In
+release 1.5 the top's views were those of the ECO top; from release 1.6 they
+are the top's own again. The manifest lists each file of the kit.
 
 .. list-table::
    :header-rows: 1
@@ -702,6 +702,69 @@ differ from release 1.5's. Take them from the kit's ``tagus_prm.chains.txt``,
 which the project's scan check writes from the routed netlists, and give the
 tester the new chain description.
 
+The table gives the clock arrival at every sink of release 1.6, measured
+flat across both levels by the project's flat timing check on the layouts of
+run ``signoff-11``, in the same terms as the release 1.4 table in "Clocks"
+(latest arrivals with the 5% late derate; port registers as the mean of
+early and late arrival). ``runs/insertion_table.py`` prints these rows from
+the check's clock tables. Balance your neighbours' trees against the port
+register rows: they are about 60 ps earlier than in release 1.4 at SS.
+
+.. list-table:: Clock insertion delay of release 1.6 (flat timing, run ``signoff-11``)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS (ps)
+     - FF (ps)
+     - Cap (ps)
+   * - ``clk``
+     - 5,788 flops of the top
+     - 340.5 to 370.6
+     - 214.0 to 233.2
+     - 595
+   * - ``clk``
+     - 5,752 flops in the partitions
+     - 349.4 to 373.7
+     - 215.4 to 241.6
+     - 595
+   * - ``clk``
+     - 40 plane SRAMs, behind their clock gates
+     - 350.7 to 374.2
+     - 214.3 to 243.9
+     - 595
+   * - ``clk``
+     - 4 descriptor SRAMs, behind their clock gates
+     - 292.8 to 346.4
+     - 183.0 to 241.4
+     - 595
+   * - ``ctl_clk``
+     - 126 flops
+     - 333.8 to 335.5
+     - 175.4 to 177.2
+     - 714
+   * - ``clk``
+     - 2,059 port registers of the top, mean
+     - 332.4, all within 14.3
+     - 208.4, all within 10.1
+     -
+   * - ``ctl_clk``
+     - 126 port registers, mean
+     - 314.4, all within 0.8
+     - 166.1, all within 0.8
+     -
+
+The hand-off kit of release 1.6 is the one that run ``release-1.6`` wrote
+with ``make signoff`` from a fresh clone (``build/handoff/prm_part`` and
+``build/handoff/tagus_prm``, with the manifest of each). It holds the same
+kinds of file as before: GDS, abstract LEF, Liberty views at SS, TT and FF
+(each written in a session of its own), the routed netlists for timing and
+for LVS, the SPEF, plain SDC of both modes, and at the top the scan chain
+description. ``make handoff-timing`` times each level from the kit's files alone and
+compares with the sign-off report; on these layouts all 16 figures came
+within 3 ps (largest difference 2.7 ps, hold at SS in the top's shift
+mode).
+
 Estimates
 ---------
 
@@ -723,7 +786,8 @@ from a simulation without cell delays.
 Not checked
 -----------
 
-These were not checked in run ``signoff-8``:
+These were not checked in run ``signoff-8``, nor in run ``signoff-11`` of
+release 1.6:
 
 - LVS of the block merged with the chip. Within the block, the kit has no LVS
   deck, so the sign-off traced the GDS's metal and vias to the cells' pins and

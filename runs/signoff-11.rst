@@ -28,6 +28,20 @@ The partition's release bars then passed on the same layout:
 
    signoff run signoff/prm_part.toml --release: SIGNOFF PASS prm_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+In the next session, on the same build (the layouts rebuilt to the same
+GDS, no stage redone), the hand-off kit of both levels was written
+(``make handoff``), its timing check ran against this run's reports, and
+the top's release bars ran with their own output folder:
+
+.. code-block:: text
+
+   handoff_timing: PASS: 16 figures within 3.0 ps of sign-off     (largest +2.73 ps, top, shift, hold at SS)
+   handoff_timing refused a changed budget                         (cand_valid output budget 600 -> 800 ps)
+   signoff run signoff/tagus_prm.toml --release: SIGNOFF PASS tagus_prm: 31 passed; not applicable: frozen, antenna, rebuilt   (21 min 22 s)
+
+The kit of that build names run ``signoff-12`` in its manifest; it was a
+trial of the kit only, and run ``release-1.6`` writes the kit of record.
+
 ``--record`` wrote the grade's figures into ``runs/signoff.csv``, so the
 ``record`` check of later runs compares with these.
 
@@ -261,6 +275,5 @@ level's worst slack. Its hold column is the worst hold path whose start and
 end fall in the class, and "none" means no endpoint's worst hold path does.
 
 Hold is thin at FF in the partition (+4.3 ps) and at the top (+5.6 ps);
-flat timing reads +6.3 ps. Not run in this record: the top's release bars, the
-hand-off kit and its timing check, the release run from a fresh clone, and
-the mutant comparison of the two known survivors.
+flat timing reads +6.3 ps. Not run in this record: the release run from a fresh clone (run
+``release-1.6``), and the mutant comparison of the top's survivor.
