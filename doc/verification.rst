@@ -448,7 +448,34 @@ control logic. The one survivor is mutant 94, the flags decoder's
 above, and its reason stands. The release 1.5 survivor of ``u_part2`` (valid
 flags never cleared) was not drawn in this run. ``tests/mutants/survivors.json``
 holds mutant 94 alone, so that ``make mutant-compare`` matches the report of
-run ``signoff-11``.
+run ``signoff-11``. It ran on that report, with the twelve runs of the
+grade's sign-off bench (``+test=pause`` in place of random seed 2), and no
+output differed in any run (14 min 21 s with the build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Samples with an output different
+     - Samples with ``u_part3``'s flags different
+   * - ``wildcards``
+     - 0
+     - 8160
+   * - ``capacity``
+     - 0
+     - 11220
+   * - ``backpressure``
+     - 0
+     - 5926
+   * - ``random`` seed 1
+     - 0
+     - 13678
+   * - ``pause``
+     - 0
+     - 1020
+   * - the other seven runs
+     - 0
+     - 0
 
 The partition's runs caught 29 of 30 mutants and 20 of 20 in control logic.
 Survivor 16 stops ``clearing`` at 0 in the term ``!clearing`` of
