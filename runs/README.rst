@@ -350,7 +350,7 @@ Area is standard-cell area without macros.
      - `signoff-10 <signoff-10.rst>`_
    * - signoff-11
      - both
-     - sign-off of both levels at 1.0 ns with the released outlines, SIGNOFF PASS (29 and 30 checks), figures recorded; project checks and equivalence pass; release bars not run
+     - sign-off of both levels at 1.0 ns with the released outlines, SIGNOFF PASS (29 and 30 checks), figures recorded; project checks and equivalence pass; then the release bars (30 and 31 checks) and the kit's timing check on the same build
      - +54.8 / +29.2 (sign-off), +39.3 (flat)
      - 0
      - +4.3 / +5.6 (FF, sign-off), +6.3 (flat)
@@ -358,3 +358,13 @@ Area is standard-cell area without macros.
      - 0 (drc)
      - 1,968 / 3,526
      - `signoff-11 <signoff-11.rst>`_
+   * - release-1.6
+     - both
+     - fresh clone of d1fc1e2: make signoff and the release bars on the partition and the top, SIGNOFF PASS on both, same GDS as signoff-11, kit of record
+     - +54.8 / +29.2 (sign-off), +39.3 (flat)
+     - 0
+     - +4.3 / +5.6 (FF, sign-off), +6.3 (flat)
+     - none
+     - 0 (drc)
+     - 1,968 / 3,526
+     - `release-1.6 <release-1.6.rst>`_

@@ -12,25 +12,28 @@ on ASAP7 with RVT and LVT cells only (no SLVT), at 1 GHz in release 1.6 and
 
 <img src="runs/images/tagus_prm_signoff_11.png" width="200" alt="tagus_prm of release 1.6 with its four partitions, routed at the released outline, the layout of run signoff-11 (flow/tagus_prm/picture.tcl)">
 
-**Release 1.6 is the 1 GHz grade and is not released yet.** It is the block
-of release 1.5, CONTROL.POST_PAUSE included, laid out afresh with `clk` at
-1.0 ns and `ctl_clk` at 2.0 ns, with the same ports, outlines, pin edges and
-pin order, and every limit of the specification. Both sign-off
-configurations include the specification's limits and then the grade's
-(`signoff/*_1ghz.limits.toml`). The main line now holds release 1.6: the
-post pause is in `rtl/`, and the release 1.5 ECO stage builds from release
-1.5's commit. The plan's section "Release 1.6: 1 GHz grade" derives the
-budgets and the four RTL retimings that the grade needed, none of which adds
-a cycle (*Tagus-PRM implementation plan*); run `grade-1` found the paths,
-runs `grade-2` and `signoff-10` the first layouts and the outline fault.
+**Release 1.6 is commit d1fc1e2, the 1 GHz grade** (run `release-1.6`,
+recorded in `runs/release-1.6.rst`). It is the block of release 1.5,
+CONTROL.POST_PAUSE included, laid out afresh with `clk` at 1.0 ns and
+`ctl_clk` at 2.0 ns, with the same ports, outlines, pin edges and pin order,
+and every limit of the specification. Both sign-off configurations include
+the specification's limits and then the grade's
+(`signoff/*_1ghz.limits.toml`). The main line holds release 1.6: the post
+pause is in `rtl/`, and the release 1.5 ECO stage builds from release 1.5's
+commit. The plan's section "Release 1.6: 1 GHz grade" derives the budgets
+and the four RTL retimings that the grade needed, none of which adds a cycle
+(*Tagus-PRM implementation plan*); run `grade-1` found the paths, runs
+`grade-2` and `signoff-10` the first layouts and the outline fault.
 
-Status: both levels sign off at 1 GHz. The sign-off command says SIGNOFF
-PASS on the partition (29 checks) and on the top (30 checks) in run
-`signoff-11`, on layouts at the released outlines, and the project's scan,
-flat timing, four-state, spare and output path checks pass on them. The
-partition's release bars pass too (30 checks); the top's release bars and
-the release run are still to be made, so release 1.6 is not released. Figures below come from run `signoff-11`, whose layouts were
-built from commit bd66fe8, at SS with 5% OCV unless a row says otherwise.
+**Status of release 1.6: both levels are signed off at 1 GHz.** The
+sign-off command says SIGNOFF PASS on the partition (30 checks) and the top
+(31 checks) in run `release-1.6`, from a fresh clone of d1fc1e2 with an
+empty build folder and home, where `make signoff` rebuilt both levels to the
+same GDS as run `signoff-11`, wrote the hand-off kit of both levels and ran
+every project check with no failed step; the release bars pass on both
+(`signoff run --release`: 30 and 31 checks). The figures below come from run `signoff-11`, whose layouts
+were built from commit bd66fe8 (the same GDS), at SS with 5% OCV unless a
+row says otherwise.
 
 | Target at 1 GHz | Required | Measured | Run |
 |---|---|---|---|
@@ -46,12 +49,24 @@ built from commit bd66fe8, at SS with 5% OCV unless a row says otherwise.
 | Spare reach | every logic cell within 24 um of each type | 19.8 um (partition), 19.1 um (top) | signoff-11, `make check-spares` |
 | Scan chains | every chain shifts | 12 chains, the flat check of both netlists | signoff-11 |
 
-Open for release 1.6: the top's release bars (`signoff run --release`),
-the release run from a fresh clone (`release-1.6`) with the same
-GDS, and the hand-off kit with its timing check against the sign-off of
-record, which `make signoff` builds and which was not run as one whole run
-on these layouts. Hold is thin at FF (+4.3 ps in the partition). The
-before-and-after table against run `signoff-9` is in `runs/signoff-11.rst`.
+What release 1.6 leaves open: hold is thin at FF (+4.3 ps in the
+partition, on `cmd_` inputs against their budget; +6.3 ps flat across both
+levels). The top counts each partition at partition 0's power, so its power
+is an upper bound. The design has 102,152 placed instances (logic cells,
+taps and SRAMs, each partition counted four times; fill, decap and the 2,422
+cells of the spare groups, their tie cells included, left out), counted from
+the final DEFs of run `signoff-11`, below the statement's figure of about
+114,000 for the reason given for release 1.5 below. Two release 1.5 items
+were not measured again on the grade's layouts and stay open: the centre
+channel's mouth, and LVS of the kit's LVS netlist. The
+RTL changes of release 1.6 (the post pause from its patch and four
+retimings) name their report, review row or test in their commits and in the
+plan, under the RTL freeze. One mutant survives at the top (94, a decoder output that
+no port can show; `make mutant-compare` finds no output different in the
+twelve runs), and at a release, where only the design's own bench counts,
+the partition keeps one more (16, caught by the partition bench's
+`clear_edge` run). The before-and-after table against run `signoff-9`, with
+the worst path of each class, is in `runs/signoff-11.rst`.
 
 Earlier releases build from their commits: release 1.5 is commit c9d535c
 (run `release-1.5`), release 1.4 is commit 5baeb67 (run `release-1.4`),
