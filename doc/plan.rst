@@ -1635,3 +1635,22 @@ next, with scan flops, clock gates, OCV and uncertainty in. Further RTL
 fixes of long paths go in while placed setup slack at SS is worse than about
 -50 ps. The full flow to GDS then runs at both levels, and the last
 violations are fixed by the ECO stage of the flow on the routed database.
+
+Outcome
+~~~~~~~
+
+Runs ``grade-2``, ``signoff-10`` and ``signoff-11`` followed this order.
+After the four RTL retimings both levels met timing at SS and FF once
+routed, so no violation was left for the scripted ECO stage of the routed
+database (``flow/eco.tcl``). It repairs a level only under its margins: in
+the partition (5 ps setup, 8 ps hold) it found nothing to repair; at the top
+(50 ps setup, 3 ps hold) it raised setup at SS in the router's timer from
++24.9 to +34.1 ps on the routed database, with hold unchanged (+6.1 ps at
+FF), and rerouted with no wiring fault (logs of the build of run
+``signoff-11``). The worst
+paths of run ``signoff-11`` are +54.8 ps (partition, find-first into the
+``cand_`` registers), +29.2 ps (top, ``res_ready`` into the ingress count)
+and +39.3 ps flat, and hold is +4.3, +5.6 and +6.3 ps at FF. The
+before-and-after table of each path class against release 1.5 is in the
+record of run ``signoff-11``. Release 1.6 is commit d1fc1e2 (run
+``release-1.6``), with the same GDS.
