@@ -35,7 +35,8 @@ Runs
        posts against headers that wait for a credit.
    * - ``flush``
      - A flush in mid-traffic with ``res_ready`` held low, cleared planes,
-       and second requests during a flush, which must be absorbed.
+       and second requests part way through a flush, which must be
+       absorbed.
    * - ``core_reset``
      - ``rst_n`` falling part way through a cycle with both valids high,
        readies rising, cleared planes and a short reset pulse.
@@ -91,13 +92,16 @@ judged.
 Assertions
 ----------
 
-Besides the model, the bench asserts three rules of the design. The checks
-are bound into ``prm_fifo``, ``prm_plane`` and ``prm_allocator`` and are
-built only when ``PRM_BENCH_CHECKS`` is defined, which ``tb/run.sh`` and
-``make mutant-compare`` do. Sign-off builds the bench without them, because
-its design check allows no bench to reach inside the design. ``make
-test-bench`` runs ``tb/run.sh``, and CI runs that target, so the assertions are
-judged in all sixteen runs of every CI run. A violation is counted as a bench error.
+Besides the model, the bench asserts seven rules of the design. The checks
+are bound into ``prm_fifo``, ``prm_plane``, ``prm_allocator``,
+``prm_block_select`` and ``prm_scheduler`` and are built only when
+``PRM_BENCH_CHECKS`` is defined, which ``tb/run.sh`` and ``make
+mutant-compare`` do. Sign-off builds the bench without them, because its
+design check allows no bench to reach inside the design. ``make test-bench``
+runs ``tb/run.sh``, and CI runs that target, so the assertions are judged in
+all sixteen runs of every CI run. A violation is counted as a bench error.
+Each check starts judging at the first ``clk`` edge at which its reset is
+low, so unreset state from before the first reset is not judged.
 
 .. list-table::
    :header-rows: 1
@@ -111,16 +115,42 @@ judged in all sixteen runs of every CI run. A violation is counted as a bench er
        ``clk`` edge. The result queue (``u_result_stage.u_result_queue``) has
        15 slots behind a 4-bit pointer, so its bound is 14.
      - The equivalence don't-care (below).
+   * - A push finds room
+     - In every ``prm_fifo``, out of reset, no edge pushes without a pop
+       while the queue holds ``DEPTH`` entries. Such a push would overwrite
+       the oldest entry silently.
+     - The depths of the two ingress queues, the result queue (16 credits)
+       and the consume queue of four.
+   * - A pop finds data
+     - In every ``prm_fifo``, out of reset, no edge pops an empty queue.
+     - The issue and result logic reading only queued entries.
+   * - One block wins a lookup
+     - In ``prm_block_select``, out of reset, at most one bit of the
+       registered winner (``chosen``) is set at every ``clk`` edge.
+     - The oldest-block choice and the single claim of a hit.
+   * - A returning hit has its lookup
+     - In ``prm_scheduler``, out of reset, every edge with ``return_hit``
+       high has a lookup in the last slot of the return line
+       (``lookup_line[RETURN_SLOTS]``).
+     - The consume queue taking only hits of real lookups, with their keys.
    * - A post goes above every live entry
      - At every accepted post into block *b*, entry *e*, no entry of *b* at
        or above *e* is live.
      - The survival of the ``prm_decoder`` mutant (below).
-   * - A block reopens only after its emptying consume has written
-     - No post is accepted into block *b* between the consume that empties
-       *b* (``emptied`` in the allocator) and the edge at which that consume
-       writes the planes of partition *b*.
+   * - A post into a reopened block waits for the emptying consume's write
+     - No post is accepted into block *b* from the edge at which the
+       allocator counts *b* as empty (``emptied`` of ``g_case[0]`` in the
+       allocator, the same signal in both cases of ``post_accepted``) and
+       before the edge at which the emptying consume writes the planes of
+       partition *b*.
      - The same mutant, and the order of plane writes when a block is
        recycled.
+
+The line ``CHECKS`` counts the queues checked, the posts judged against live
+entries, the emptied blocks that the reopening check saw, the lookup winners
+and the returning hits. A run fails when the bench's model emptied blocks but
+the reopening check saw none, or counted hits but the returning-hit check saw
+none, so a check cut off from its signal shows as a failure.
 
 An entry is live from the edge its post is accepted (``post_accepted``, at
 ``reserve_block`` and ``reserve_entry``) until the edge at which its consume
@@ -300,8 +330,9 @@ them, because neither changes any output:
        (``u_part3``)
      - A post to entry *e* also sets the flag of entry 240 plus *e*'s low
        nibble. That entry's planes hold bits only between its own post and
-       its consume, and in that time the block cannot reopen, so every
-       post into the block goes to a higher entry with another low nibble.
+       the write of its consume, and no post into the block is accepted before
+       the edge of that write, so every post into the block goes to a higher entry with
+       another low nibble.
        At any other time the stray flag sits on zero context planes.
 
 The bench asserts the two allocator rules that the second argument rests on

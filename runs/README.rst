@@ -368,3 +368,13 @@ Area is standard-cell area without macros.
      - 0 (drc)
      - 1,968 / 3,526
      - `release-1.6 <release-1.6.rst>`_
+   * - bench-checks-1
+     - RTL
+     - bench with the repaired reopening check and four restored checks: sixteen runs pass, two bad inputs fail, mutant comparison passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench-checks-1 <bench-checks-1.rst>`_

@@ -21,6 +21,8 @@ package prm_bench_checks;
   int queues_checked = 0;
   int posts_judged = 0;
   int blocks_emptied = 0;
+  int winners_judged = 0;
+  int returns_judged = 0;
 
   function automatic void report(input string message);
     reports.push_back(message);
@@ -253,8 +255,10 @@ module tagus_prm_tb;
     take_check_reports();
     check_result_totals();
 `ifdef PRM_BENCH_CHECKS
-    $display("CHECKS %0d queues, %0d posts against live entries, %0d emptied blocks",
-             prm_bench_checks::queues_checked, prm_bench_checks::posts_judged, prm_bench_checks::blocks_emptied);
+    $display("CHECKS %0d queues, %0d posts against live entries, %0d emptied blocks, %0d lookup winners, %0d returning hits",
+             prm_bench_checks::queues_checked, prm_bench_checks::posts_judged, prm_bench_checks::blocks_emptied,
+             prm_bench_checks::winners_judged, prm_bench_checks::returns_judged);
+    check_bound_checks_ran();
 `endif
     report_pause_totals();
     $display("FIGURE cycles %0d", edge_count);
@@ -330,6 +334,18 @@ module tagus_prm_tb;
   int total_hits = 0;
   int blocks_emptied = 0;
   int full_events = 0;
+
+`ifdef PRM_BENCH_CHECKS
+  // Fail a run in which a bound check judged nothing that the model saw happen
+  function automatic void check_bound_checks_ran();
+    if (blocks_emptied > 0 && prm_bench_checks::blocks_emptied == 0) begin
+      fail($sformatf("the model emptied %0d blocks, but the reopening check saw none", blocks_emptied));
+    end
+    if (total_hits > 0 && prm_bench_checks::returns_judged == 0) begin
+      fail($sformatf("the model counted %0d hits, but the returning-hit check saw none", total_hits));
+    end
+  endfunction
+`endif
   int worst_latency = 0;
   bit latency_exact = 1'b0;
   logic [59:0] occupant_key[BLOCKS][256];
@@ -4436,15 +4452,19 @@ endmodule
 // netlist in place of the top or of a partition goes without them.
 `ifdef PRM_BENCH_CHECKS
 
-// Queue pointers stay on real slots
+// Queue pointers stay on real slots, a push finds room and a pop finds data
 module prm_fifo_check #(
   parameter int DEPTH = 4,
-  parameter int POINTER_BITS = 2
+  parameter int POINTER_BITS = 2,
+  parameter int COUNT_BITS = 3
 ) (
   input logic                    clk,
   input logic                    rst_n,
   input logic [POINTER_BITS-1:0] read_pointer,
-  input logic [POINTER_BITS-1:0] write_pointer
+  input logic [POINTER_BITS-1:0] write_pointer,
+  input logic                    push,
+  input logic                    pop,
+  input logic [COUNT_BITS-1:0]   count
 );
 
   localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
@@ -4465,6 +4485,12 @@ module prm_fifo_check #(
       end
       if ($isunknown(write_pointer) || write_pointer > LAST) begin
         prm_bench_checks::report($sformatf("%s: write pointer %0d passes the last slot %0d", scope, write_pointer, LAST));
+      end
+      if (rst_n === 1'b1 && push === 1'b1 && pop !== 1'b1 && count == COUNT_BITS'(DEPTH)) begin
+        prm_bench_checks::report($sformatf("%s: push into a full queue of %0d", scope, DEPTH));
+      end
+      if (rst_n === 1'b1 && pop === 1'b1 && count == '0) begin
+        prm_bench_checks::report($sformatf("%s: pop from an empty queue", scope));
       end
     end
     if (rst_n === 1'b0) begin
@@ -4592,14 +4618,90 @@ module prm_allocator_check (
 
 endmodule
 
+// One block wins a lookup
+module prm_block_select_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [3:0] chosen
+);
+
+  bit was_reset = 1'b0;
+  string scope;
+
+  initial begin
+    scope = $sformatf("%m");
+  end
+
+  always @(posedge clk) begin
+    if (was_reset && rst_n === 1'b1) begin
+      if (!$isunknown(chosen) && chosen != '0) begin
+        prm_bench_checks::winners_judged++;
+      end
+      if (!$isunknown(chosen) && (chosen & (chosen - 4'd1)) != '0) begin
+        prm_bench_checks::report($sformatf("%s: blocks %b all win one lookup", scope, chosen));
+      end
+    end
+    if (rst_n === 1'b0) begin
+      was_reset = 1'b1;
+    end
+  end
+
+endmodule
+
+// A returning hit belongs to a lookup of the matching slot
+module prm_scheduler_check (
+  input logic clk,
+  input logic rst_n,
+  input logic return_hit,
+  input logic lookup_returning
+);
+
+  bit was_reset = 1'b0;
+  string scope;
+
+  initial begin
+    scope = $sformatf("%m");
+  end
+
+  always @(posedge clk) begin
+    if (was_reset && rst_n === 1'b1 && return_hit === 1'b1) begin
+      prm_bench_checks::returns_judged++;
+      if (lookup_returning !== 1'b1) begin
+        prm_bench_checks::report($sformatf("%s: a hit returns with no lookup in its slot", scope));
+      end
+    end
+    if (rst_n === 1'b0) begin
+      was_reset = 1'b1;
+    end
+  end
+
+endmodule
+
 bind prm_fifo prm_fifo_check #(
   .DEPTH(DEPTH),
-  .POINTER_BITS(POINTER_BITS)
+  .POINTER_BITS(POINTER_BITS),
+  .COUNT_BITS(COUNT_BITS)
 ) u_pointer_check (
   .clk          (clk),
   .rst_n        (rst_n),
   .read_pointer (read_pointer),
-  .write_pointer(write_pointer)
+  .write_pointer(write_pointer),
+  .push         (push),
+  .pop          (pop),
+  .count        (count)
+);
+
+bind prm_block_select prm_block_select_check u_winner_check (
+  .clk   (clk),
+  .rst_n (rst_n),
+  .chosen(chosen)
+);
+
+bind prm_scheduler prm_scheduler_check u_return_check (
+  .clk             (clk),
+  .rst_n           (rst_n),
+  .return_hit      (return_hit),
+  .lookup_returning(lookup_line[RETURN_SLOTS])
 );
 
 bind prm_plane prm_plane_watch #(
@@ -4618,7 +4720,7 @@ bind prm_allocator prm_allocator_check u_rule_check (
   .post_accepted(post_accepted),
   .post_block   (reserve_block),
   .post_entry   (reserve_entry),
-  .emptied      (emptied)
+  .emptied      (g_case[0].emptied)
 );
 
 `endif
