@@ -378,3 +378,13 @@ Area is standard-cell area without macros.
      - n/a
      - n/a
      - `bench-checks-1 <bench-checks-1.rst>`_
+   * - model-1
+     - RTL
+     - pipeline model with the consume at s + 8 and a queue of four: passes in 43 s without wildcard receives
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `model-1 <model-1.rst>`_

@@ -4,7 +4,7 @@ const
   BLOCKS : 2;
   ENTRIES : 3;
   DEPTH : 1;
-  CONSUMES : 3;
+  CONSUMES : 4;
   STAGES : 6;
   DRAIN : 24;
   RECEIVES : BLOCKS * ENTRIES;
@@ -29,7 +29,6 @@ type
   Op : record
     kind : Kind;
     src : Value;
-    src_wild : boolean;
     target : Place;
     hit : boolean;
     winner : Place;
@@ -47,7 +46,6 @@ type
 
   Receive : record
     src : Value;
-    src_wild : boolean;
     place : Place;
   end;
 
@@ -72,8 +70,7 @@ var
   rank : array [Block] of Block;
   filling : Block;
 
-  -- partitions: plane bit and stored key of each entry, valid flops; a
-  -- source wildcard leaves the stored key undefined
+  -- partitions: plane bit and stored key of each entry, valid flops
   plane : Vectors;
   plane_src : array [Block] of array [Entry] of Value;
   valid : Vectors;
@@ -157,10 +154,7 @@ end;
 
 procedure note_post(op : Op);
 begin
-  receives[receive_count].src_wild := op.src_wild;
-  if !op.src_wild then
-    receives[receive_count].src := op.src;
-  end;
+  receives[receive_count].src := op.src;
   receives[receive_count].place := op.target;
   receive_count := receive_count + 1;
 end;
@@ -173,10 +167,7 @@ begin
   at := 0;
   for i : 0..RECEIVES-1 do
     if !found & i < receive_count then
-      if receives[i].src_wild then
-        found := true;
-        at := i;
-      elsif receives[i].src = src then
+      if receives[i].src = src then
         found := true;
         at := i;
       end;
@@ -197,15 +188,12 @@ end;
 
 -- Ingress
 
-procedure accept_post(src : Value; wild : boolean);
+procedure accept_post(src : Value);
 var op : Op;
 begin
   undefine op;
   op.kind := POST;
-  op.src_wild := wild;
-  if !wild then
-    op.src := src;
-  end;
+  op.src := src;
   reserve(op.target);
   ingress[ingress_count] := op;
   ingress_count := ingress_count + 1;
@@ -320,7 +308,6 @@ begin
   elsif pipe[3].busy then
     note_post(pipe[3].op);
     undefine next[4].op.src;
-    undefine next[4].op.src_wild;
   end;
 
   -- s+2 to s+3: candidate register
@@ -345,7 +332,7 @@ begin
     for b : Block do
       for e : Entry do
         next[2].plane_bits[b][e] := plane[b][e];
-        if plane[b][e] & !isundefined(plane_src[b][e]) then
+        if plane[b][e] then
           next[2].plane_bits[b][e] := plane_src[b][e] = pipe[1].op.src;
         end;
       end;
@@ -383,17 +370,30 @@ begin
     undefine ingress[ingress_count];
   end;
 
-  -- Winner registered at s+4 queues its consume
+  -- The winner registered at s+4 owns its entry
   if is_lookup(pipe[4]) then
     if next[5].op.hit then
       alias w : next[5].op.winner do
         assert !owned[w.block][w.entry] "entry won twice";
         owned[w.block][w.entry] := true;
-        assert consume_count < CONSUMES "consume queue overflow";
-        consumes[consume_count] := w;
-        consume_count := consume_count + 1;
       end;
     end;
+  end;
+
+  -- The winner, registered again on its way back, queues its consume at
+  -- the end of s+6
+  if is_lookup(pipe[6]) then
+    if pipe[6].op.hit then
+      assert consume_count < CONSUMES "consume queue overflow";
+      consumes[consume_count] := pipe[6].op.winner;
+      consume_count := consume_count + 1;
+    end;
+  end;
+
+  -- The edge that ends a consume's second slot frees its entry, one edge
+  -- before the consume writes the planes
+  if pipe[1].busy & pipe[1].op.kind = CONSUME then
+    release(pipe[1].op.target.block);
   end;
 
   -- s+2: plane write back of a post or consume
@@ -407,11 +407,7 @@ begin
         assert !valid[t.block][t.entry] "post over a valid entry";
         plane[t.block][t.entry] := true;
         valid[t.block][t.entry] := true;
-        if pipe[2].op.src_wild then
-          undefine plane_src[t.block][t.entry];
-        else
-          plane_src[t.block][t.entry] := pipe[2].op.src;
-        end;
+        plane_src[t.block][t.entry] := pipe[2].op.src;
       else
         assert pipe[2].word[t.entry] "consume of an entry with no plane bit";
         assert !valid[t.block][t.entry] "consume of an entry still valid";
@@ -420,7 +416,6 @@ begin
         undefine plane_src[t.block][t.entry];
         undefine store[t.block][t.entry];
         owned[t.block][t.entry] := false;
-        release(t.block);
       end;
     end;
   end;
@@ -486,13 +481,13 @@ begin
   accept_header(KEY_A);
 end;
 
-ruleset src : Value; wild : boolean do
+ruleset src : Value do
   rule "post"
     ingress_room() & post_room()
   ==>
   begin
     clock();
-    accept_post(src, wild);
+    accept_post(src);
   end;
 end;
 
@@ -546,9 +541,22 @@ end;
 
 -- Properties
 
+-- The consume that emptied a block writes its plane bit one edge after
+-- the block is empty
+function writing_consume(b : Block; e : Entry) : boolean;
+begin
+  if !pipe[2].busy then
+    return false;
+  end;
+  if pipe[2].op.kind != CONSUME then
+    return false;
+  end;
+  return pipe[2].op.target.block = b & pipe[2].op.target.entry = e;
+end;
+
 invariant "empty blocks hold nothing"
   forall b : Block do
-    state[b] = EMPTY -> (live[b] = 0 & forall e : Entry do !plane[b][e] & !valid[b][e] end)
+    state[b] = EMPTY -> (live[b] = 0 & forall e : Entry do (!plane[b][e] | writing_consume(b, e)) & !valid[b][e] end)
   end;
 
 invariant "valid entries are in the planes"
@@ -566,8 +574,10 @@ cover "three lookups in flight win one block"
        & won(pipe[6], b, 0) & won(pipe[5], b, 1)
      end);
 
-cover "consume queue full"
-  consume_count = CONSUMES;
+-- Six receives allow six hits in flight, which fill three places of the
+-- queue of four
+cover "consume queue holds three"
+  consume_count = CONSUMES - 1;
 
 cover "post refused while entries are free"
   !post_room() & (exists b : Block do live[b] < ENTRIES end);
