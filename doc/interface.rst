@@ -56,7 +56,7 @@ Core reset alone
    every queued result is discarded, and the block counters return to zero.
    ``res_valid`` is low during the reset. After release the plane clear
    (below) runs, and ``hdr_ready`` and ``post_ready`` rise when it ends, 64
-   or more ``clk`` cycles after the synchronized reset is released
+   ``clk`` cycles after the synchronized reset is released
    (``post_ready`` only if CONTROL.POST_PAUSE is 0; section "Post pause"). The
    register file keeps its settings, and AXI accesses continue to complete.
    Status registers read their reset values while the core is in reset.
@@ -65,9 +65,9 @@ Control reset alone
    The register file returns to its reset values and any AXI transaction in
    progress is dropped without a response, because the master shares this
    reset. All ``axi_*`` ready and valid outputs are low during the reset.
-   Matching continues unchanged. A flush request that has not yet been
-   acknowledged by the core is dropped. A flush that the core has started
-   runs to completion.
+   Matching continues unchanged. A flush written at the second ``ctl_clk``
+   edge after ``ctl_rst_n`` falls is dropped, and one written at an earlier
+   edge runs to completion.
 
 Both reset together
    Both of the above.
@@ -115,9 +115,10 @@ Capacity
 
    Posts fill one block, the filling block, from entry 0 upwards. When it is
    full, the lowest-numbered empty block becomes the filling block. A full
-   block becomes empty again only when every entry in it has been consumed,
-   and its last consume has been written into the match planes. While the
-   filling block is full and no block is empty, ``post_ready`` is low and
+   block becomes empty again when every entry in it has been consumed, at
+   the edge that ends the second slot of its last consume, so a post can be
+   accepted into it at the edge at which that consume writes the match
+   planes. While the filling block is full and no block is empty, ``post_ready`` is low and
    headers are still accepted. A single receive that is never matched
    therefore holds its whole block.
 
@@ -143,7 +144,8 @@ Header interface
      - in
      - Message ID, returned unchanged with the header's result.
 
-``hdr_ready`` depends on no input in the same cycle. It is low while the core
+``hdr_ready`` depends on no input in the same cycle. An offer may be
+withdrawn before it is accepted. ``hdr_ready`` is low while the core
 is in reset, during the plane clear and a flush, and while the result credits
 are used up. A header takes a result credit when it is accepted and returns it
 when its result leaves on the result port. The block has 16 credits, which
@@ -180,7 +182,8 @@ Post interface
      - Buffer descriptor, returned unchanged with the hit that consumes the
        receive.
 
-``post_ready`` depends on no input in the same cycle. It is high only when an
+``post_ready`` depends on no input in the same cycle. An offer may be
+withdrawn before it is accepted. ``post_ready`` is high only when an
 entry is reserved for the next post, so an accepted post never stalls the
 headers behind it. It is low while the core is in reset, during the plane
 clear and a flush, and while the filling block is full and no block is empty.
@@ -292,8 +295,16 @@ A flush is requested by writing 1 to CONTROL.FLUSH. It runs in this order:
    CONTROL.POST_PAUSE is 0 (section "Post pause"). STATUS.FLUSHING is 1 from
    step 1 until this point.
 
-A second flush request while one is running is absorbed into it and does
-not lengthen it.
+A second flush request that takes effect while one is running is absorbed
+into it and does not lengthen it, except at the edge after which the readies
+rise and at the edge before it: such a request runs as a new flush.
+
+A flush requested while the core is in reset is answered and dropped. One
+requested during the plane clear after a reset runs as usual, and that clear
+starts over.
+
+The readies rise again at most 140 ``clk`` cycles after the edge at which the
+flush is requested.
 
 Register file
 -------------
@@ -325,8 +336,9 @@ byte address, on ``ctl_clk``.
 
 The slave handles one write and one read at a time, independently. It takes
 the write address and the write data in either order or together, and offers
-the response at least one ``ctl_clk`` cycle after it holds both. It offers read
-data at least one cycle after the read address. A write takes effect at the
+the response at the earliest in the ``ctl_clk`` cycle right after the edge at
+which it holds both, and read data at the earliest in the cycle right after
+the edge that accepts the read address. A write takes effect at the
 edge that accepts the last of its address and data. A read returns each
 register as it stood just before the edge that accepted its address, so a
 read accepted at the same edge as a write to the same register returns the
@@ -384,7 +396,8 @@ write changes nothing, and such a read returns 0.
      - POST_REFUSED
      - RO
      - ``clk`` cycles in which ``post_valid`` was high, ``post_ready`` was low
-       and STATUS.POST_FULL was 1.
+       and the filling block was full with no block empty
+       (STATUS.POST_FULL) in that cycle.
    * - 0x044
      - POSTS
      - RO
@@ -467,7 +480,8 @@ reset has acted, and ``post_ready`` is unknown while POST_PAUSE is.
        after the next ``clk`` edge. A write that completes at the second edge
        takes effect there and is undone at the third: after a write of 1, no
        post can be accepted at the third ``ctl_clk`` edge or at the ``clk``
-       edge after it. A fall of ``ctl_rst_n`` close to a ``ctl_clk`` edge
+       edge after it. A flush written at the second edge is dropped, and one
+       written at an earlier edge runs to completion. A fall of ``ctl_rst_n`` close to a ``ctl_clk`` edge
        may be counted from the next edge, as for any asynchronous reset.
    * - A write in the first ``ctl_clk`` cycle after the control reset ends
      - With its address and data both presented in that cycle, the write is
@@ -476,9 +490,9 @@ reset has acted, and ``post_ready`` is unknown while POST_PAUSE is.
 
 The counters have 32 bits, wrap around, belong to the core and return to zero
 on a core reset. A live count rises when a post into the block is accepted
-and falls when the consume of one of its receives has been written. The
-status and counter registers follow the core with a delay of a few ``clk``
-cycles.
+and falls at the edge that ends the second slot of the consume of one of its
+receives. The status and counter registers lag the core by at most one
+``clk`` cycle.
 
 Scan
 ----
@@ -670,5 +684,5 @@ register, two cycles after the header was accepted):
    * - s + 7
      - The result is offered on the result port.
 
-The consume of a hit is issued after the winner is known, ahead of waiting
-posts and headers, and occupies two slots.
+The consume of a hit is in the issue register at s + 8 at the earliest, ahead
+of the posts and headers that still wait then, and occupies two slots.

@@ -138,14 +138,15 @@ Hazards
 - A lookup issued in the slot after a post's second slot reads the written
   word, because the post writes in ``s + 2`` and that lookup reads in
   ``s + 3``.
-- A consume has priority over waiting posts and headers. Otherwise operations
-  issue strictly in acceptance order, which is the matching order.
+- A consume has priority over the posts and headers that wait when it is
+  due, from s + 8 of its lookup. Otherwise operations issue strictly in
+  acceptance order, which is the matching order.
 - A header takes its result credit at acceptance, so it never waits for
   result space and a later post cannot overtake it.
 - A post is accepted only when an entry is reserved for it, so a header is
   never held behind a post that has no room.
-- A block is reopened only after the consume that emptied it has written its
-  planes.
+- A post into a reopened block issues only after the consume that emptied it
+  has written its planes.
 - The descriptor RAM of a block is read only in ``s + 5`` of a lookup and
   written only in ``s + 5`` of a post's first slot, so reads and writes never
   meet.
