@@ -303,7 +303,7 @@ the two clocks. The flat timing check (``make flat-timing``) reports the
 worst path between the two clocks. On the layouts of run ``signoff-8`` it
 gave these margins, in function mode:
 
-.. list-table:: Hold slack between the clocks (flat timing, run ``signoff-8``)
+.. list-table:: Hold slack between the clocks of release 1.4 (flat timing, run ``signoff-8``)
    :header-rows: 1
 
    * - Paths
@@ -320,8 +320,10 @@ gave these margins, in function mode:
      - 144.0 ps
      - 35.5 ps
 
-Keep the skew between the two pins well under these margins. In shift mode
-both clocks run at the same 10 ns period with aligned rising edges.
+Keep the skew between the two pins of release 1.4 well under these margins.
+Release 1.6 has margins of its own (section "Release 1.6: 1 GHz grade"). In
+shift mode both clocks run at the same 10 ns period with aligned rising
+edges.
 
 Port budgets
 ------------
@@ -753,6 +755,51 @@ register rows: they are about 60 ps earlier than in release 1.4 at SS.
      - 314.4, all within 0.8
      - 166.1, all within 0.8
      -
+
+The paths between ``clk`` and ``ctl_clk`` are timed as synchronous with no
+offset between the pins, as in release 1.4, so any offset between the two
+pins comes out of the hold slack between the clocks. The table gives the
+worst hold slack in function mode on the release 1.6 layouts, from the
+sign-off command's timing of the top (run ``signoff-11``) and from the
+project's flat timing check (run ``clocks-1``, on the same GDS). Each
+analysis finds its own worst path.
+
+.. list-table:: Hold slack between the clocks of release 1.6 (func mode)
+   :header-rows: 1
+
+   * - Paths
+     - Cut by
+     - Analysis
+     - SS
+     - FF
+   * - ``ctl_clk`` flops to ``clk`` flops and ports
+     - ``ctl_clk`` earlier than ``clk``
+     - sign-off, ``signoff-11``
+     - 28.3 ps
+     - 24.6 ps
+   * - ``ctl_clk`` flops to ``clk`` flops and ports
+     - ``ctl_clk`` earlier than ``clk``
+     - flat, ``clocks-1``
+     - 165.5 ps
+     - 40.3 ps
+   * - ``clk`` flops and ports to ``ctl_clk`` flops
+     - ``ctl_clk`` later than ``clk``
+     - sign-off, ``signoff-11``
+     - 63.3 ps
+     - 65.8 ps
+   * - ``clk`` flops and ports to ``ctl_clk`` flops
+     - ``ctl_clk`` later than ``clk``
+     - flat, ``clocks-1``
+     - 49.9 ps
+     - 52.9 ps
+
+At the pins of release 1.6, ``ctl_clk`` may therefore arrive at most
+24.6 ps earlier than ``clk`` (sign-off at FF, from ``u_regfile.rresp_q[0]``
+to the scan input of header queue slot 0) and at most 49.9 ps later (flat at
+SS, from ``scan_in[9]`` to the scan input of ``u_regfile.w_data_q[16]``),
+before any uncertainty of your own. The 35.5 ps of release 1.4 does not
+hold: an offset of that size with ``ctl_clk`` early fails hold in release
+1.6.
 
 The hand-off kit of release 1.6 is the one that run ``release-1.6`` wrote
 with ``make signoff`` from a fresh clone (``build/handoff/prm_part`` and

@@ -388,3 +388,13 @@ Area is standard-cell area without macros.
      - n/a
      - n/a
      - `model-1 <model-1.rst>`_
+   * - clocks-1
+     - both
+     - release 1.6 rebuilt (same GDS as signoff-11) and timed flat for the hold between the clocks
+     - +39.3 (flat)
+     - 0
+     - +6.3 (FF, flat)
+     - none
+     - not run
+     - 1,968 / 3,526
+     - `clocks-1 <clocks-1.rst>`_
